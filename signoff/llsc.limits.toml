@@ -59,3 +59,9 @@ min = 1000
 [[goal]]
 figure = "bench_first_event_cycles"
 max = 22
+
+# Outline fixed at RTL freeze: 479.904 x 354.78 um bounding box of the L, from the partition outline,
+# 12 um channels and the hub
+[[goal]]
+figure = "die_area_um2"
+max = 170261

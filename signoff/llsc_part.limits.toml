@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 113.4 x 164.16 um, sized for 52% utilization on the final layout
+[[goal]]
+figure = "die_area_um2"
+max = 18616
