@@ -264,3 +264,58 @@ without a fault. Two cases failed.
        margin of the partition's slowest paths, and the outline is frozen with
        the RTL at 113.4 x 164.16 um.
      - Floorplan check on the final partition layout.
+
+Closure review
+--------------
+
+The top's closure changes the grid, the clock feed and the top's duty at the
+partitions' inputs. Each change was worked through against the second top
+build's reports in the same way, and each fixes a case that failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The top's M5 VSS straps end 0.153 um below P0's and P1's pin edge. A
+       partition pin in a strap pair's shadow can only be reached on M5 from
+       below the edge, with no room to turn, and the router leaves 41 spacing
+       and end-of-line markers on M3 to M6 there in both builds.
+     - serious
+     - A pin-access band 2 um deep along every partition's pin edge carries
+       no M5 or M6 strap. Its minimum depth, 0.24 um, follows from the pin
+       pitch and the M4 and M5 spacing rules (specification, Floorplan).
+     - Third top build: router markers after detailed route, and sign-off
+       ``routing`` and ``drc``.
+   * - C2
+     - Each partition pin is brought to the top registers' mean less the
+       midpoint of the view's shortest and longest clock path (267.7 ps), but
+       the partition's registers sit 302.5 ps behind the pin on average, and
+       the far copies' pins cannot be made as early as the near ones'. Flat
+       timing shows the partitions 40 to 70 ps late against the top, a clk
+       spread of 137.7 ps at SS against 100 ps.
+     - serious
+     - The views measure the partition's mean insertion on its final netlist
+       and SPEF, the near pins are delayed to the latest, the top's registers
+       follow at their root, and the balance is made again with global-route
+       parasitics (specification, Clock distribution).
+     - Flat skew check across the hierarchy at SS and FF (``make hier-skew``)
+       on the third top build.
+   * - C3
+     - The top's long wire reaches P3's scan inputs with a slew of a few
+       hundred ps, while the partition's view gives one setup value taken at a
+       BUFx4's slew. The partition's first hold buffer turns that slew into
+       several hundred ps, and flat setup misses by 336.8 ps at SS.
+     - serious
+     - The partition is built for a 30 ps slew at every data input, and its
+       views carry that slew as ``max_transition`` on every input pin (and a
+       BUFx4's slew on ``clk``), so the top's repair buffers long feeds near
+       the pins and sign-off holds the top to it (specification, Partition
+       input slew).
+     - Flat timing (``make hier-timing``) with the slew at every partition
+       pin, and sign-off ``electrical`` at the top.

@@ -325,79 +325,74 @@ hold at SS and FF, with 5% OCV, 27 ps setup and 8 ps hold uncertainty, and a
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-The partitions' flops sit 238 to 303 ps behind their own clock pin at SS,
-so the top delivers ``clk`` to each partition pin that much before its own
-registers. The clock pins stand at the hub's southeast corner, from where the
-farthest partition pins (P0 and P3) are about 350 um away. A feed of BUFx12f
-buffers, at most 100 um apart, runs north to the strip and along it to the
-four pins, which face the strip, and the pins are brought to the same arrival
-(244 ps at SS in the current layout). The top's registers are then delayed at
-their root to that arrival plus the partition's mean insertion delay (about
-515 ps at SS).
+The partitions' registers and SRAMs sit 259 to 322 ps behind their own clock
+pin at SS, 302.5 ps on average. The partition's views measure that mean on
+its final netlist and SPEF, and the top delivers ``clk`` to each partition
+pin that much before the mean of its own registers. The midpoint of the
+view's shortest and longest clock path, which the first two top builds used,
+was 35 ps short of it, and flat timing showed the partitions' registers 40 to
+70 ps late against the top's. The clock pins stand at the hub's southeast
+corner, from where the farthest partition pins (P0 and P3) are about 350 um
+away. A feed of BUFx12f buffers, at most 100 um apart, runs north to the
+strip and along it to the four pins, which face the strip. The nearer pins
+are delayed to the latest one, since a pin can only be delayed, and the top's
+registers are delayed at their root to that arrival plus the mean insertion.
 
-Inside the top, each clock gate is sized for its fanout and drives its
-registers without a tree of its own, so that enable paths keep their cycle.
-Every gated branch and every group of ungated registers on one net is then
-delayed to within 9 ps of the 90th percentile of the branches. ``ctl_clk``
-gets the same treatment and the same target, because its registers exchange
-data with ``clk``'s at the ordinary uncertainty. The index macros are clocked
-about 30 ps ahead of the flops, since their inputs need 50 ps of hold. Skew
-across the hierarchy is measured on the flat design, since the top's own
-report takes a partition pin for a sink.
+Placement parasitics misjudge both sides: on the second build they put the
+top's registers 56 ps and the partition pins 24 ps later than the routed
+layout did. So the balance is made once more at global route, with its
+parasitics, before timing repair: early partition pins get delay buffers,
+and when the partitions are late both register trees get them at their
+roots. With the means aligned, the spread over the whole design is about the
+larger of the two levels' own spreads (the partition's 63 ps, the top's about
+69 ps with the index macros), well within the 100 ps limit.
 
-Resets
-~~~~~~
+Inside the top, each clock gate is sized for its fanout and drives a tree of
+its own. Leaf clusters hold at most 12 registers within 30 um, and every
+driver in the clock network is upsized until its loads see at most 45 ps at
+SS with placement parasitics, which leaves room for routing under the 60 ps
+that sign-off allows at TT. Every gated branch and every group of ungated
+registers on one net is then delayed to within 9 ps of the 90th percentile
+of the branches, by buffers placed at the centre of the group and sized for
+it. ``ctl_clk`` gets the same treatment and the same target, because its
+registers exchange data with ``clk``'s at the ordinary uncertainty. The index
+macros are clocked about 30 ps ahead of the flops, since their inputs need
+50 ps of hold. Skew across the hierarchy is measured on the flat design,
+since the top's own report takes a partition pin for a sink.
 
-``rst_n`` and ``ctl_rst_n`` are synchronised in the top by two flops each,
-with ``test_mode`` bypassing the synchronisers so that the tester controls
-the resets. Inside, every reset is synchronous, since no ASAP7 scan flop has
-an asynchronous reset. The partitions' ``rst`` comes from a flop in the top,
-one cycle behind the top's own core reset. The core's reset state is carried
-into the control domain and held until the partitions' reset has ended.
+Partition input slew
+~~~~~~~~~~~~~~~~~~~~
 
-Test
-----
-
-Every flop is a scan flop (SDFH), stitched by placement into eight balanced
-chains at each level, with a lockup latch wherever a chain changes clock.
-SDFH has only an inverted output, so the chains invert along their length and
-the shift test accounts for it. Clock gates are ICG cells behind
-``llsc_clock_gate`` with the test enable on ``scan_en``. Memory BIST runs
-March C- on all 26 macros, as the interface specification describes. There
-is one engine in each partition for its six macros and one in the top for
-the index pair.
-
-Size
-----
-
-``LANES`` is 4. The power virus puts four edges of every tick in each
-partition, and the required 1,000 ticks per 1,000 cycles needs one group a
-cycle, so fewer lanes would halve the throughput. Two lanes fewer would also
-save only about 500 um² of a partition, since its six macros alone fill 29% of
-the planned core.
+The partition's timing views give each input a single setup and hold value,
+taken at the slew that the partition was built with. A long top wire that
+reaches a pin with a few hundred ps of slew makes the partition's first hold
+buffer hundreds of ps slower, which the view cannot show (P3's scan inputs
+missed setup by 337 ps in flat timing on the second build). So the partition
+is built for a 30 ps slew at every data input, what a buffer beside the pin
+gives on the top's side, and for a BUFx4 at its clock pin, and each input pin
+of its views carries that slew as its ``max_transition``. The first builds
+assumed a BUFx4 at every input, about 15 ps at SS, which no buffer of the
+top's repair could reach with margin (the resizer's best was 8.2 ps at FF
+against 7.8 ps).
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - cells
-     - where
-   * - partition, synthesis mapped for area
-     - 25,356
-     - trial count; lanes 1,570 each, sub-banks 1,204 each, event FIFO 5,231
-   * - partition, synthesis mapped for delay (the flow)
-     - 31,010
-     - with 4,987 flops and 109 clock gates
-   * - partition, final layout
-     - 35,872
-     - with scan, the clock tree and 3,599 hold buffers
-   * - top, synthesis mapped for delay
-     - 19,944
-     - with 6,469 flops, partitions and index macros as black boxes
+   * - corner
+     - data inputs (ps)
+     - ``clk`` (ps)
+   * - SS
+     - 30
+     - 41.64
+   * - TT
+     - 30
+     - 29.58
+   * - FF
+     - 30
+     - 22.40
 
-The event FIFO is larger than the plan's estimate because four events can
-enter it in a cycle. The partition outline was sized from these counts, as
-the Floorplan section describes.
+The top's repair then buffers every long feed close to the pin, and sign-off
+holds the top to these limits like any other.
 
 Floorplan
 ---------
@@ -514,7 +509,21 @@ the band of rows beside it fed only along its rails.
      - x 241.9 to 260.6, 0.288 apart, at the strip's west end
 
 The reprice pins lie inside the die, on the notch's edge, so they are drawn
-as pin boxes on M3, where no supply strap runs. Top cells are placed at a
+as pin boxes on M3, where no supply strap runs.
+
+The partitions' pins stand on M5 along their pin edge, 0.192 um deep and at
+least 0.24 um apart, and the partition's abstract blocks M1 to M6 over it,
+so the top reaches each pin on M5 from outside the edge and turns onto M4 or
+M6 next to it. A top M5 strap pair with its wide-metal spacing shadows
+0.456 um of the edge, which holds at most two pins. Reaching those two needs
+a band below the edge free of M5 and M6 straps at least as deep as one M4
+track of clearance to the partition (0.048 um), one M4 track for each pin's
+jog (2 x 0.048 um), the strap's wide-metal spacing (0.072 um) and half a via
+pad (0.023 um), 0.24 um in all. The first two builds ended the M5 straps
+0.153 um below the edge and the router left 41 spacing markers there. The
+band is made as deep as the rows' 2 um halo round the partitions, since no
+rail needs a strap inside the halo, along the whole pin edge of every
+partition. Top cells are placed at a
 target density of 0.35 over the hub, strip and channels.
 
 Power
@@ -524,8 +533,8 @@ The static IR limit of 3% at 1.25 times power-virus power is 2.4% at the
 virus's own power, because a static drop scales with current. It is shared
 as 1.9% for the top (bump to partition pin and top cells) and 0.5% inside a
 partition. The partition's 0.5% holds when the top runs M7 straps of at
-least 0.544 um every 10.8 um for each net over it. The top's M7 gives twice
-that width at half that pitch.
+least 0.544 um every 10.8 um for each net over it. The top's M7 gives that
+width every 2.7 um.
 
 .. list-table::
    :header-rows: 1
@@ -548,20 +557,22 @@ that width at half that pitch.
      - 2.7
    * - M7
      - the whole L, on the partitions' M6 pins
-     - 1.088
-     - 5.4
+     - 0.544
+     - 2.7
    * - M8
      - the whole L, power only
      - 2.0
      - 6.0
    * - M9
      - the whole L, power only
+     - 2.0
      - 6.0
-     - 14.0
 
-M5 and M6 match the partition's own grid. M8 is at the deck's maximum width
-of 2 um, and M8 and M9 keep the 1 um spacing that the deck asks between wide
-wires. The vias from M6 to M7 and from M7 to M8 use a cut pitch of 0.078 um,
+M5 and M6 match the partition's own grid. M7 is held under the deck's
+maximum width of 0.64 um and M8 and M9 are at their maximum of 2 um, with the
+1 um spacing that the deck asks between wide wires. The first two builds ran
+M7 at 1.088 um and M9 at 6 um, which the deck flags at every strap (M7.W.2,
+M9.W.5); the same metal now comes as narrower straps at a shorter pitch. The vias from M6 to M7 and from M7 to M8 use a cut pitch of 0.078 um,
 and those from M8 to M9 one of 0.114 um, to keep within the deck's cut
 spacing.
 

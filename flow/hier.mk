@@ -4,6 +4,7 @@ HIER_TOP_DB ?= build/llsc/final.odb
 HIER_TOP_SPEF ?= build/llsc/final.spef
 HIER_PART_DB ?= build/llsc_part/final.odb
 HIER_PART_SPEF ?= build/llsc_part/final.spef
+HIER_PART_VIEWS ?= build/llsc_part/views
 HIER_TOP_REPORT ?= build/signoff/llsc/report.json
 HIER_PART_REPORT ?= build/signoff/llsc_part/report.json
 HIER_BUILD := build/hier
@@ -49,6 +50,7 @@ $(HIER_OUT)/flat/%/result: $(HIER_OUT)/llsc.v $(HIER_OUT)/llsc_part.v hier-alway
 	FLAT_SDC=sdc/llsc/$(word 1,$(subst _, ,$*)).sdc FLAT_DEVELOPMENT=$(HIER_DEVELOPMENT) \
 	FLAT_TOP_NETLIST=$(HIER_OUT)/llsc.v FLAT_PART_NETLIST=$(HIER_OUT)/llsc_part.v \
 	FLAT_TOP_SPEF=$(HIER_TOP_SPEF) FLAT_PART_SPEF=$(HIER_PART_SPEF) \
+	FLAT_PART_LIB=$(HIER_PART_VIEWS)/llsc_part_$(word 2,$(subst _, ,$*)).lib \
 	$(call HIER_STA,$(word 2,$(subst _, ,$*))) > $(@D)/sta.log 2>&1 && status=0 || status=$$?; \
 	tail -1 $(@D)/sta.log; \
 	if [ $$status -le 1 ] && tail -1 $(@D)/sta.log | grep -Eq '^(PASS|FAIL) flat_$*:'; then \
@@ -82,7 +84,7 @@ hier-fault-timing: $(HIER_OUT)/llsc.v $(HIER_OUT)/llsc_part.v
 	@mkdir -p $(HIER_FAULT)
 	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(HIER_FAULT)/timing FLAT_SDC=tests/cases/hier_func_300ps.sdc \
 	FLAT_DEVELOPMENT=$(HIER_DEVELOPMENT) FLAT_TOP_NETLIST=$(HIER_OUT)/llsc.v FLAT_PART_NETLIST=$(HIER_OUT)/llsc_part.v \
-	FLAT_TOP_SPEF=$(HIER_TOP_SPEF) FLAT_PART_SPEF=$(HIER_PART_SPEF) \
+	FLAT_TOP_SPEF=$(HIER_TOP_SPEF) FLAT_PART_SPEF=$(HIER_PART_SPEF) FLAT_PART_LIB=$(HIER_PART_VIEWS)/llsc_part_SS.lib \
 	$(call HIER_STA,SS) > $(HIER_FAULT)/timing.log 2>&1 && status=0 || status=$$?; \
 	tail -1 $(HIER_FAULT)/timing.log; \
 	[ $$status -eq 1 ] && tail -1 $(HIER_FAULT)/timing.log | grep -Eq '^FAIL flat_func_SS:.* setup WNS -[0-9.]+ ps at' \
@@ -95,7 +97,7 @@ hier-fault-skew: $(HIER_OUT)/llsc.v $(HIER_OUT)/llsc_part.v
 	rm -f $(HIER_FAULT)/skew/skew_result
 	FLAT_MODE=func FLAT_CORNER=FF FLAT_OUT=$(HIER_FAULT)/skew FLAT_SDC=sdc/llsc/func.sdc \
 	FLAT_DEVELOPMENT=$(HIER_DEVELOPMENT) FLAT_TOP_NETLIST=$(HIER_FAULT)/llsc_skew.v FLAT_PART_NETLIST=$(HIER_OUT)/llsc_part.v \
-	FLAT_TOP_SPEF=$(HIER_TOP_SPEF) FLAT_PART_SPEF=$(HIER_PART_SPEF) \
+	FLAT_TOP_SPEF=$(HIER_TOP_SPEF) FLAT_PART_SPEF=$(HIER_PART_SPEF) FLAT_PART_LIB=$(HIER_PART_VIEWS)/llsc_part_FF.lib \
 	$(call HIER_STA,FF) > $(HIER_FAULT)/skew.log 2>&1 && status=0 || status=$$?; \
 	tail -1 $(HIER_FAULT)/skew.log; \
 	[ $$status -eq 1 ] && grep -Eq '^FAIL skew_func_FF:.* skew [0-9.]+ ps over 100 ps, earliest .*, latest u_part2/' \

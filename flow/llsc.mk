@@ -18,10 +18,10 @@ TOP_SYNTH_SETTINGS := SYNTH_TOP=llsc SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOX_LIB
 # Synthesis reads the partition's view only for its ports, so the partition's RTL stands for it in the hash.
 TOP_SYNTH_HASH := $(call part_hash,$(TOP_RTL) rtl/part/llsc_part.sv flow/lib/synth.tcl flow/lib/abc_delay.script \
   flow/lib/kit.tcl,$(subst $(TOP_PART_VIEWS),PART_VIEWS,$(TOP_SYNTH_SETTINGS)))
-TOP_FLOORPLAN_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/floorplan.tcl flow/llsc/power.tcl)
+TOP_FLOORPLAN_HASH := $(call part_hash,$(TOP_COMMON) flow/lib/grid.tcl flow/llsc/floorplan.tcl flow/llsc/power.tcl)
 TOP_PLACE_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/place.tcl)
-TOP_CLOCK_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/clock.tcl)
-TOP_GROUTE_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/groute.tcl)
+TOP_CLOCK_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/clock_procs.tcl flow/llsc/clock.tcl)
+TOP_GROUTE_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/clock_procs.tcl flow/llsc/groute.tcl)
 TOP_ROUTE_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/droute.tcl)
 TOP_ECO_HASH := $(call part_hash,$(TOP_COMMON) flow/lib/eco.tcl flow/llsc/eco.tcl)
 TOP_FINAL_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/final.tcl)

@@ -14,7 +14,7 @@ part_hash = $(shell (cat $(1) 2>/dev/null; echo '$(2)') | md5sum | cut -c1-32)
 PART_SYNTH_SETTINGS := SYNTH_TOP=llsc_part SYNTH_FILES="$(PART_RTL)" SYNTH_BLACKBOX_LIBS="$(PART_MACRO_LIBS)" \
   SYNTH_VTS="L R SL" SYNTH_PERIOD_PS=889
 PART_SYNTH_HASH := $(call part_hash,$(PART_RTL) flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/kit.tcl,$(PART_SYNTH_SETTINGS))
-PART_FLOORPLAN_HASH := $(call part_hash,$(PART_COMMON) flow/llsc_part/floorplan.tcl)
+PART_FLOORPLAN_HASH := $(call part_hash,$(PART_COMMON) flow/lib/grid.tcl flow/llsc_part/floorplan.tcl)
 PART_GLOBAL_HASH := $(call part_hash,$(PART_COMMON) flow/llsc_part/global_place.tcl)
 PART_PLACE_HASH := $(call part_hash,$(PART_COMMON) flow/llsc_part/place.tcl)
 PART_CLOCK_HASH := $(call part_hash,$(PART_COMMON) flow/llsc_part/clock.tcl)

@@ -8,12 +8,14 @@ related_clocks = [["clk", "ctl_clk"]]
 patience = 3
 
 [vars]
+top_build = "build/llsc"
+part_build = "build/llsc_part"
 part_views = "build/llsc_part/views"
 
 [files]
-synth = "build/llsc/synth.v"
-odb = "build/llsc/final.odb"
-gds = "build/llsc/final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -34,7 +36,7 @@ model = ["rtl/macro_models/fakeram7_2048x39.sv"]
 [[macro]]
 name = "llsc_part"
 lef = "$part_views/llsc_part.lef"
-gds = "build/llsc_part/final.gds"
+gds = "$part_build/final.gds"
 lib = { slow = "$part_views/llsc_part_SS.lib", fast = "$part_views/llsc_part_FF.lib", typical = "$part_views/llsc_part_TT.lib" }
 
 # Port electrical, and the budgets that the specification leaves to the implementation

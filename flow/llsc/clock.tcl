@@ -38,112 +38,18 @@ foreach inst [$block getInsts] {
 }
 
 # trees
+# Leaf clusters are kept to 12 sinks within 30 um: the builder's own clusters left BUFx12 leaves with
+# 10 to 13 registers at 60 to 74 ps of slew at TT.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 -apply_ndr none
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc um {value} {
-  return [expr {$value / double($::dbu)}]
-}
+source flow/llsc/clock_procs.tcl
 
-proc pin_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-# insert_buffer may add a number to the names that it is given, so new buffers are found by connection.
-proc driver_of {pin} {
-  foreach iterm [[[[ord::get_db_block] findITerm $pin] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  error "driver_of: $pin has no driver"
-}
-
-proc arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-proc is_tree_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-
-proc is_gate {inst} {
-  return [string match ICG* [[$inst getMaster] getName]]
-}
-
-# Register clock pins below a net, through buffers and gates
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend sinks {*}[tree_sinks $output]
-      }
-    } elseif {[is_gate $inst]} {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
-      }
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend sinks [pin_name $iterm]
-    }
-  }
-  return $sinks
-}
-
-# Branches of a tree that can be delayed on their own: every clock gate with what it drives, and every
-# group of ungated registers on one net. Each is {pins that a delay goes in front of, register pins}.
-proc tree_branches {net} {
-  set branches {}
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend branches {*}[tree_branches $output]
-      }
-    } elseif {[is_gate $inst]} {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
-        if {[llength $sinks] > 0} {
-          lappend branches [list [list [pin_name $iterm]] $sinks]
-        }
-      }
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend registers [pin_name $iterm]
-    }
-  }
-  if {[llength $registers] > 0} {
-    lappend branches [list $registers $registers]
-  }
-  return $branches
-}
-
-# One buffer in front of a group of pins on one net, placed at the first of them
-set delays 0
-proc delay_pins {pins cell} {
-  global delays
-  set iterm [[ord::get_db_block] findITerm [lindex $pins 0]]
-  lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins $pins \
-    -location [list [um $x] [um $y]] -buffer_name clkdelay_$delays -net_name clknet_delay_$delays
-  incr delays
-}
+# leaf slew
+repair_clock_slew 45.0
 
 # The tree builder balances the gated branches only coarsely: after it, the registers' arrivals spread from
 # 420 to 540 ps at SS, with the latest in the strip, 350 um from the clock pin. Each branch that arrives
@@ -159,7 +65,7 @@ foreach clock {clk ctl_clk} {
   set means [lsort -real [lmap branch $branches {mean_arrival [lindex $branch 1]}]]
   set goal [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
   dict set goals $clock $goal
-  for {set round 0} {$round < 12} {incr round} {
+  for {set round 0} {$round < 20} {incr round} {
     set early 0
     set means {}
     foreach branch $branches {
@@ -230,29 +136,15 @@ foreach inst $partitions {
 }
 estimate_parasitics -placement
 
-# The partitions' flops sit their own insertion delay behind the pin: the midpoint of the view's
-# shortest and longest clock paths at SS. Their pins are brought to the clk registers' mean less that.
-set channel [open $part_views/llsc_part_SS.lib]
-set text [string map {"\n" " "} [read $channel]]
-close $channel
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> longest
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> shortest
-set insertion [expr {($longest + $shortest) / 2.0}]
+# The partitions' registers sit their own insertion delay behind the pin, the mean that the partition's
+# views measured on its final netlist and SPEF. The pins are brought to the clk registers' mean less that,
+# or to the latest pin where the feed alone is longer, since a pin can only be delayed.
+set insertion [part_insertion]
 set clk_sinks [tree_sinks [dict get $port_nets clk]]
-set pin_goal [expr {[mean_arrival $clk_sinks] - $insertion}]
 set part_pins [lmap inst $partitions {string cat [$inst getName] /clk}]
-for {set round 0} {$round < 30} {incr round} {
-  set early 0
-  foreach inst $partitions {
-    if {[arrival [$inst getName]/clk] < $pin_goal - 4.0} {
-      delay_pins [list [$inst getName]/clk] BUFx4_ASAP7_75t_L
-      incr early
-    }
-  }
-  puts [format "partition pins round %d: %d early against %.1f ps" $round $early $pin_goal]
-  if {$early == 0} break
-  estimate_parasitics -placement
-}
+set latest_pin [tcl::mathfunc::max {*}[lmap pin $part_pins {arrival $pin}]]
+set pin_goal [expr {max([mean_arrival $clk_sinks] - $insertion, $latest_pin)}]
+balance_part_pins $pin_goal -placement
 
 # The strip's own registers (landing FIFO of P3, configuration responses) end up 80 ps behind the others,
 # 350 um from the clock pin. A branch more than 15 ps late moves onto the partition feed that runs past
@@ -302,10 +194,13 @@ foreach branch $branches {
     [mean_arrival $sinks]]
 }
 
+# Moving late branches onto the feed loads it, so the pins are balanced once more.
+set latest_pin [tcl::mathfunc::max {*}[lmap pin $part_pins {arrival $pin}]]
+balance_part_pins [expr {max($pin_goal, $latest_pin)}] -placement
 set part_pin [mean_arrival $part_pins]
 set target [expr {max([mean_arrival $clk_sinks], $part_pin + $insertion)}]
-puts [format "clock target: partition pins at %.1f ps, insertion %.1f to %.1f ps, registers wanted at %.1f ps" \
-  $part_pin $shortest $longest $target]
+puts [format "clock target: partition pins at %.1f ps, insertion %.1f ps, registers wanted at %.1f ps" \
+  $part_pin $insertion $target]
 
 # Both register trees are delayed at their root to that target, ctl_clk too, because its registers
 # exchange data with clk's at the ordinary uncertainty.
@@ -362,6 +257,7 @@ foreach inst $index_macros {
   puts [format "index macro %s: clock at %.1f ps, wanted %.1f ps" [$inst getName] [arrival [$inst getName]/clk] $macro_target]
 }
 puts "clock delays: $delays buffers"
+repair_clock_slew 45.0
 detailed_placement
 
 # constraints against the built trees
@@ -383,7 +279,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # repair and legalisation
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 25
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc sdc/llsc/flow.sdc
 set_propagated_clock [all_clocks]
 set reports $build/reports
+set block [ord::get_db_block]
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # Signals reach M7 over the partitions, whose abstracts block M1 to M6. M1 only reaches the cell pins.
@@ -15,6 +16,49 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion.rpt -verbose
+
+# clock trim
+# Placement parasitics put the top's registers 56 ps and the partition pins 24 ps later than the routed
+# second build showed, so the two are brought together again with global-route parasitics: the early
+# partition pins get delay buffers, and when the partitions are late, both register trees get them at
+# their roots. Each trim is routed afresh and measured again.
+source flow/llsc/clock_procs.tcl
+set insertion [part_insertion]
+for {set trim 0} {$trim < 3} {incr trim} {
+  estimate_parasitics -global_routing
+  set top_mean [mean_arrival [top_sinks clk]]
+  set pins [part_pins]
+  set pin_mean [mean_arrival $pins]
+  set latest_pin [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
+  set pin_goal [expr {max($top_mean - $insertion, $latest_pin)}]
+  set wanted [expr {$pin_goal + $insertion}]
+  puts [format "clock trim %d: clk registers %.1f ps, partition pins %.1f ps (latest %.1f), goal %.1f ps" \
+    $trim $top_mean $pin_mean $latest_pin $pin_goal]
+  set added 0
+  foreach pin $pins {
+    set count [expr {int(round(([arrival $pin] < $pin_goal - 4.0) * ($pin_goal - [arrival $pin]) / 15.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_pins [list $pin] BUFx4_ASAP7_75t_L
+      incr added
+    }
+  }
+  foreach clock {clk ctl_clk} {
+    set mean [mean_arrival [top_sinks $clock]]
+    set root [lindex [lmap inst [$block getInsts] {
+      if {![string match clkroot_${clock}* [$inst getName]]} continue
+      $inst getName
+    }] 0]
+    set count [expr {int(round(($mean < $wanted - 6.0) * ($wanted - $mean) / 15.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_pins [list $root/A] BUFx4_ASAP7_75t_L
+      incr added
+    }
+  }
+  puts "clock trim $trim: $added delay buffers"
+  if {$added == 0} break
+  detailed_placement
+  global_route -congestion_iterations 100 -verbose
+}
 
 # timing at global route
 estimate_parasitics -global_routing
@@ -27,9 +71,9 @@ report_checks -path_delay max -scenes ss -group_path_count 10 > $reports/groute_
 # The router's incremental mode is not used: on the second top build it stopped repair with GRT-0228
 # (an edge's usage at 65,535, a count run below zero while guides were restored). The repaired
 # design is routed again from the start instead.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_repair.rpt -verbose
@@ -37,6 +81,12 @@ write_stage groute
 
 # reports
 estimate_parasitics -global_routing
+foreach clock {clk ctl_clk} {
+  puts [format "%s registers: mean arrival %.1f ps" $clock [mean_arrival [top_sinks $clock]]]
+}
+foreach pin [part_pins] {
+  puts [format "partition clock pin %s: %.1f ps" $pin [arrival $pin]]
+}
 report_clock_skew
 report_worst_slack -max -digits 1
 report_tns -digits 1

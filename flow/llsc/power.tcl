@@ -8,24 +8,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # top grid
 # M5 and M6 match the partition's own grid over the hub, strip and channels. M7 crosses the partitions and
 # lands on their M6 pins, where the partition's own drop budget needs at least 0.544 um every 10.8 um for
-# each net. M8 and M9 carry power alone from the bumps, so they fill most of their layer: M8 at its 2 um
-# maximum width, both at the 1 um spacing of wide wires. M7 to M9 are sized from the early IR runs.
+# each net. M8 and M9 carry power alone from the bumps, so they fill most of their layer. M7 to M9 are
+# sized from the early IR runs.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
-set m7_width 1.088
-set m7_pitch 5.4
+# M7 and M9 stay under the deck's widest strap (0.64 um on M7, 2 um on M9), so M7 comes as single
+# straps of 0.544 um twice as often as the 1.088 um of the first builds, and M9 as 2 um straps at the
+# 1 um spacing of wide wires, like M8.
+set m7_width 0.544
+set m7_pitch 2.7
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset 1.0
 set m8_width 2.0
 set m8_pitch 6.0
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset 1.0
-set m9_width 6.0
-set m9_pitch 14.0
+set m9_width 2.0
+set m9_pitch 6.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset 1.0
 
@@ -47,7 +50,32 @@ add_pdn_stripe -grid index -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offs
 add_pdn_connect -grid index -layers {M4 M5}
 add_pdn_connect -grid index -layers {M5 M6}
 
+# pin-access bands
+# The top's wires reach a partition pin only on M5, from below its edge, and jog on M4 or M6 next to
+# it. No M5 or M6 strap may run in a band along each partition's pin edge; the band is as wide as
+# the rows' halo round the partitions, so no rail loses its strap (see the specification's floorplan).
+# Its obstructions serve pdngen alone and are removed after it.
+set band 2.0
+set band_shapes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "llsc_part"} continue
+  set box [$inst getBBox]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+    set edge [list [$box xMin] [expr {[$box yMin] - round($band * $dbu)}] [$box xMax] [$box yMin]]
+  } else {
+    set edge [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + round($band * $dbu)}]]
+  }
+  foreach layer {M5 M6} {
+    lappend band_shapes [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$edge]
+  }
+}
+
 pdngen
+foreach shape $band_shapes {
+  odb::dbObstruction_destroy $shape
+}
+trim_macro_pin_vias
 
 # bumps
 # Bumps stand on a 50 um pitch and alternate VDD and VSS in both directions, over the L and never in the

@@ -10,6 +10,7 @@ set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39
 
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/grid.tcl
 set_thread_count 4
 
 # Kit and index macros, then the partition's own view at each corner

@@ -116,6 +116,7 @@ add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -o
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
+trim_macro_pin_vias
 
 report_design_area
 write_stage floorplan

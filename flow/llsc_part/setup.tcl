@@ -14,3 +14,4 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/grid.tcl

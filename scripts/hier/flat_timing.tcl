@@ -40,7 +40,8 @@ set part_netlist $::env(FLAT_PART_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set part_spef $::env(FLAT_PART_SPEF)
 set sdc $::env(FLAT_SDC)
-foreach path [list $top_netlist $part_netlist $part_spef $sdc] {
+set part_lib $::env(FLAT_PART_LIB)
+foreach path [list $top_netlist $part_netlist $part_spef $sdc $part_lib] {
   need_file $path
 }
 if {$top_spef ne ""} {
@@ -232,6 +233,67 @@ if {$hold_worst < 0} {
 }
 set figures "setup WNS [ps $setup_worst] ps, hold WNS [ps $hold_worst] ps"
 
+# slew at the partition pins
+# Each input is read at the partition's first cells and held to the limit that the partition's view
+# gives it, the slew that the partition was built with. Outputs are read at the top's cells that they
+# drive, for the record.
+set channel [open $part_lib]
+set text [read $channel]
+close $channel
+set limits [dict create]
+foreach {match pin limit} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction : input;\s*max_transition : ([0-9.]+);} $text] {
+  dict set limits $pin $limit
+}
+set outputs [lmap {match pin} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction : output;} $text] {set pin}]
+if {[dict size $limits] < 100 || [llength $outputs] < 100} {
+  stop "the partition view $part_lib gives [dict size $limits] input limits and [llength $outputs] outputs"
+}
+set pin_report [open $out/pin_slew.txt w]
+puts $pin_report [format "%-8s %-24s %-6s %9s %9s" copy pin dir "slew ps" "limit ps"]
+set over {}
+foreach part $parts {
+  set worst_in 0.0
+  set worst_out 0.0
+  foreach pin [concat [dict keys $limits] $outputs] {
+    set input [dict exists $limits $pin]
+    set slews {}
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $part/$pin]]] {
+      if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} continue
+      if {$input != [string match $part/* [get_full_name $leaf]]} continue
+      lappend slews [get_property $leaf slew_max]
+    }
+    if {$input} {
+      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $part/$pin]] {
+        if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} continue
+        lappend slews [get_property $leaf slew_max]
+      }
+    }
+    if {[llength $slews] == 0} {
+      puts $pin_report [format "%-8s %-24s %-6s %9s %9s" $part $pin [expr {$input ? "in" : "out"}] unloaded -]
+      continue
+    }
+    set slew [tcl::mathfunc::max {*}$slews]
+    if {$input} {
+      set limit [dict get $limits $pin]
+      set worst_in [expr {max($worst_in, $slew)}]
+      if {$slew > $limit} {
+        lappend over [list $part/$pin $slew]
+      }
+      puts $pin_report [format "%-8s %-24s %-6s %9.1f %9.2f" $part $pin in $slew $limit]
+    } else {
+      set worst_out [expr {max($worst_out, $slew)}]
+      puts $pin_report [format "%-8s %-24s %-6s %9.1f %9s" $part $pin out $slew -]
+    }
+  }
+  puts $pin_report [format "%-8s worst input slew %.1f ps, worst output slew %.1f ps" $part $worst_in $worst_out]
+}
+close $pin_report
+if {[llength $over]} {
+  lassign [lindex [lsort -real -decreasing -index 1 $over] 0] worst_pin worst_slew
+  lappend timing_problems [format "%d partition input pins over the view's slew limit, worst %s at %.1f ps" \
+    [llength $over] $worst_pin $worst_slew]
+}
+
 # Clock sinks: register clock pins, scan lockup latches included, and the SRAMs' clock pins.
 # Clock gates are part of the tree, not sinks.
 set sinks {}
@@ -307,7 +369,9 @@ if {$mode eq "func"} {
     $core_mean $spread $early_spread]
 
   # spread and mean by level
-  puts $channel [format "%-8s %7s %9s %9s %9s" level sinks "min ps" "mean ps" "max ps"]
+  # A partition's clock pin is read at the first cells inside it, and its insertion is its sinks' mean
+  # arrival less that.
+  puts $channel [format "%-8s %7s %9s %9s %9s %9s %9s" level sinks "min ps" "mean ps" "max ps" "pin ps" "insertion"]
   foreach level [concat top $parts] {
     set times [lmap sink $core {
       if {[level_of [lindex $sink 2]] ne $level} continue
@@ -316,8 +380,25 @@ if {$mode eq "func"} {
     if {[llength $times] == 0} {
       stop "clk reaches no sink in $level"
     }
-    puts $channel [format "%-8s %7d %9.1f %9.1f %9.1f" $level [llength $times] [tcl::mathfunc::min {*}$times] \
-      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set pin_text [format "%9s %9s" - -]
+    if {$level ne "top"} {
+      set entries {}
+      foreach pin [get_pins -quiet -of_objects [get_nets $level/clk]] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+          lappend entries $arrival
+        }
+      }
+      if {[llength $entries] == 0} {
+        stop "no clocked cell on $level/clk"
+      }
+      set pin_arrival [tcl::mathfunc::min {*}$entries]
+      set pin_text [format "%9.1f %9.1f" $pin_arrival [expr {$mean - $pin_arrival}]]
+    }
+    puts $channel [format "%-8s %7d %9.1f %9.1f %9.1f %s" $level [llength $times] [tcl::mathfunc::min {*}$times] \
+      $mean [tcl::mathfunc::max {*}$times] $pin_text]
   }
 
   # ctl_clk, for information only

@@ -55,8 +55,11 @@ switch $mode {
 }
 
 # port electrical
+# Data inputs are built for a 30 ps slew, what a buffer beside the pin gives on the top's side; the
+# top's flow holds every input to it through the views. The clock comes from a BUFx4.
 if {$mode ne "views"} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+  set_input_transition 30 [all_inputs -no_clocks]
 }
 set_load 5 [all_outputs]
 

@@ -1,0 +1,230 @@
+# Clock tree procedures shared by the clock and global-route stages of llsc
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# insert_buffer may add a number to the names that it is given, so new buffers are found by connection.
+proc driver_of {pin} {
+  foreach iterm [[[[ord::get_db_block] findITerm $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "driver_of: $pin has no driver"
+}
+
+proc arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc is_tree_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Register clock pins below a net, through buffers and gates
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[tree_sinks $output]
+      }
+    } elseif {[is_gate $inst]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend sinks [pin_name $iterm]
+    }
+  }
+  return $sinks
+}
+
+# Branches of a tree that can be delayed on their own: every clock gate with what it drives, and every
+# group of ungated registers on one net. Each is {pins that a delay goes in front of, register pins}.
+proc tree_branches {net} {
+  set branches {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend branches {*}[tree_branches $output]
+      }
+    } elseif {[is_gate $inst]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+        if {[llength $sinks] > 0} {
+          lappend branches [list [list [pin_name $iterm]] $sinks]
+        }
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend registers [pin_name $iterm]
+    }
+  }
+  if {[llength $registers] > 0} {
+    lappend branches [list $registers $registers]
+  }
+  return $branches
+}
+
+# One buffer in front of a group of pins on one net, placed at their centre. A group of more than a few
+# register pins gets a stronger cell than asked for: a BUFx2 in front of 10 to 20 registers left their
+# clock pins at 100 to 150 ps of slew at TT on the second build.
+set delays 0
+proc delay_pins {pins cell} {
+  global delays
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  if {[llength $pins] > 12} {
+    set cell BUFx8_ASAP7_75t_L
+  } elseif {[llength $pins] > 4 && $cell eq "BUFx2_ASAP7_75t_L"} {
+    set cell BUFx4_ASAP7_75t_L
+  }
+  set net [[[ord::get_db_block] findITerm [lindex $pins 0]] getNet]
+  insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
+    -location [list [um $x] [um $y]] -buffer_name clkdelay_$delays -net_name clknet_delay_$delays
+  incr delays
+}
+
+# Clock slew
+# Each driver in a clock network is upsized, one size a sweep, until its loads see at most 45 ps at SS
+# with placement parasitics. That leaves room for the routed wires under the 60 ps that sign-off
+# allows at TT.
+set upsizes {
+  BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx4f BUFx5 BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12
+  BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24 ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
+}
+
+proc clock_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      lappend drivers $inst
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend drivers {*}[clock_drivers $output]
+      }
+    } elseif {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend drivers $inst
+      lappend drivers {*}[clock_drivers [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $drivers
+}
+
+proc load_slew {inst} {
+  set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
+  set worst 0.0
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc repair_clock_slew {limit} {
+  global upsizes
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach clock {clk ctl_clk} {
+    lappend drivers {*}[clock_drivers [[$block findBTerm $clock] getNet]]
+  }
+  for {set sweep 0} {$sweep < 8} {incr sweep} {
+    set swaps 0
+    set over {}
+    foreach inst $drivers {
+      if {[load_slew $inst] <= $limit} continue
+      regexp {^(.*)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> size flavour
+      if {![dict exists $upsizes $size]} {
+        lappend over [$inst getName]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [dict get $upsizes $size]_ASAP7_75t_$flavour]
+      incr swaps
+    }
+    estimate_parasitics -placement
+    puts "clock slew sweep $sweep: $swaps drivers upsized, [llength $over] at their largest size"
+    if {$swaps == 0} break
+  }
+  set left [lmap inst $drivers { if {[load_slew $inst] <= $limit} continue; $inst getName }]
+  puts "clock slew: [llength $left] of [llength $drivers] drivers over $limit ps at SS: [lrange $left 0 9]"
+}
+
+# Mean insertion delay of the partition at SS, from its clock pin's first cells to its registers and SRAMs,
+# as its views measured it on the final netlist and SPEF
+proc part_insertion {} {
+  global part_views
+  set channel [open $part_views/llsc_part_SS_insertion.txt]
+  set text [read $channel]
+  close $channel
+  if {![regexp {mean ([0-9.]+)} $text -> mean]} {
+    error "part_insertion: no mean in $part_views/llsc_part_SS_insertion.txt"
+  }
+  return $mean
+}
+
+# The top's own register clock pins of a clock, partitions left out
+proc top_sinks {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  return [lsearch -all -inline -not -glob [tree_sinks $net] u_part*]
+}
+
+# Partition clock pins
+proc part_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "llsc_part"} {
+      lappend pins [$inst getName]/clk
+    }
+  }
+  return $pins
+}
+
+# Partition clock pins, each brought up to a goal by delay buffers in front of it
+proc balance_part_pins {goal estimate} {
+  for {set round 0} {$round < 30} {incr round} {
+    set early 0
+    foreach pin [part_pins] {
+      if {[arrival $pin] < $goal - 4.0} {
+        delay_pins [list $pin] BUFx4_ASAP7_75t_L
+        incr early
+      }
+    }
+    puts [format "partition pins round %d: %d early against %.1f ps" $round $early $goal]
+    if {$early == 0} break
+    estimate_parasitics $estimate
+  }
+}
