@@ -1,93 +1,485 @@
 Bocholt-LLSC integration notes
 ==============================
 
-Bocholt-LLSC is delivered as one hardened block, ``llsc``, with its four
-partitions and 26 SRAM macros inside. These notes cover what the chip
-integrator must provide around it. The ports, registers and behaviour are in
-the interface specification.
+Bocholt-LLSC reaches the chip as one hardened block, ``llsc``, an L-shaped
+macro that holds four copies of the partition ``llsc_part`` and 26 SRAM
+macros. The quote engine sits in the notch of the L, the market-data decoder
+abuts the west edge, and AXI4-Lite and test access come in on the south edge.
+What the block does at its ports and registers is in the Bocholt-LLSC
+interface specification. These notes give what the chip has to provide
+around it.
 
-Placement and neighbours
-------------------------
+Unless a figure names another run, it comes from the second top build (run
+``llsc_route_second``, scripts of commit 9cfbf09) and from the read-back of
+its hand-off views described below. The final build will refresh them.
 
-The block is an L: a rectangle with its northeast quadrant notched out. The
-quote engine sits in the notch and abuts both this block and the order-entry
-SerDes. The market-data decoder abuts the west edge, where the tick pins are.
-The reprice pins are on the notch's south inner edge, at its west end.
-AXI4-Lite, the resets, the clocks and the test pins are on the south edge,
-with the clocks and resets at the hub's southeast corner (x from 230 to 235 um).
+Hand-off views
+--------------
 
-The block's abstract is a rectangle with the notch covered by placement and
-routing blockages on every layer. Nothing of the block is drawn there, and the
-neighbour owns the notch's bumps.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - pin
-     - period
-     - requirement
-   * - ``clk``
-     - 889 ps
-     - core clock
-   * - ``ctl_clk``
-     - 1,778 ps
-     - divided from ``clk``, rising edges on every second ``clk`` rising edge
-       and within 30 ps of that edge at the block's pins, early or late
-
-The block times the paths between the two clocks as synchronous paths and
-allows for the 30 ps in its uncertainty. A larger skew at the pins is not
-covered by the block's sign-off.
-
-Port timing
------------
+The views are built by make (``make top-views``, ``make part-views``) and are
+not kept in the repository. ``make views-check`` reads each of them back with
+the tool that an integrator would use, from the folders given by
+``VIEWS_TOP``, ``VIEWS_PART`` and ``VIEWS_PART_GDS``, so it can run on any
+build. ``make views-check-fault`` damages one view of each kind in a copy and
+expects the check to fail on each.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - clock
-     - input delay
-     - output delay
+   * - view
+     - file
+     - read back with
+     - read-back of the second build
+   * - abstract
+     - ``llsc.lef``, ``llsc_part.lef``
+     - OpenROAD: one macro of class BLOCK each, its size, every pin drawn,
+       VDD and VSS
+     - passes, 479.904 x 354.780 um with 336 signal pins and 113.400 x
+       164.160 um with 142
+   * - Liberty, SS, TT and FF
+     - ``llsc_CORNER.lib``, ``llsc_part_CORNER.lib``
+     - OpenROAD against the abstract's pins, then OpenSTA with the top's
+       Liberty in a wrapper, one corner a session
+     - Pins agree at every corner. The top's views fail on the ``clk``
+       insertion (see Clocks)
+   * - netlist, SPEF, SDC for ``func``, ``shift`` and ``mbist``
+     - ``llsc.v``, ``llsc.spef``, ``llsc_MODE.sdc``
+     - OpenSTA with the kit's cells, the index macro's Liberty and the
+       partition's Liberty, one mode and corner a session
+     - passes in all nine sessions, every loaded net annotated
+   * - GDS
+     - ``llsc.gds``, the partition's ``final.gds``
+     - KLayout: top cell, size against the abstract, four partitions, empty
+       notch
+     - fails on one shape in the notch (see Outline)
+
+The netlist keeps the fill and tap cells (1,224,955 instances), which have no
+Liberty view and no connection, so an STA tool makes them black boxes with a
+warning for each cell type. Any other cell without a Liberty view fails the read-back.
+
+Outline and notch
+-----------------
+
+The block is a 479.904 x 354.780 um rectangle with its northeast quadrant
+notched out for the quote engine. The notch runs from x = 239.88 um (the east
+edge of P1) and y = 177.39 um (the foot of P0 and P1) to the block's corner,
+240.024 x 177.39 um. Nothing of the block's logic, wiring or grid is in it,
+and the quote engine may abut both inner edges.
+
+The views show the notch differently, because OpenROAD's die is a rectangle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what marks the notch
+   * - DEF
+     - a placement blockage and a routing blockage on M1 to M9 and Pad over
+       the notch
+   * - LEF
+     - ``SIZE`` is the full rectangle. The ``OBS`` of each of its 16 layers
+       is two rectangles that cover the L and leave the notch free, and the
+       VDD and VSS pins on M9 stop at y = 176.39 um east of the notch's west
+       edge
+   * - GDS
+     - no mask shape in the notch. The die area is one rectangle on 235/0
+       over the whole block, and the DEF's placement blockage is streamed as
+       one rectangle on 31/0 over the notch
+
+The view script cuts the obstructions that ``write_abstract_lef`` draws over
+the whole rectangle back to the L. A chip flow that reads ``SIZE`` alone as
+the block's outline must still be given the notch. The stray rectangle on
+31/0 in the GDS is not a kit layer. It fails the GDS read-back and must be
+dropped from the stream before hand-off.
+
+Pins
+----
+
+Every signal pin is 0.4 um deep on the block's edge. Positions are pin
+centres in the block's coordinates, taken from the DEF of the second build.
+Within a group the pins keep the order of the floorplan script, for example
+``tick_tvalid``, ``tick_tready``, then ``tick_tdata[0]`` to ``tick_tdata[63]``
+from south to north. The LEF and DEF give every pin's exact place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - layer
+     - position (um)
+     - pitch (um)
    * - ``tick_*``
-     - ``clk``
-     - 355 ps
-     - 355 ps
-   * - ``reprice_*``
-     - ``clk``
-     - 355 ps
-     - 355 ps
+     - 66
+     - west
+     - M4
+     - y 25.068 to 149.868
+     - 1.92
    * - ``axil_*``
-     - ``ctl_clk``
-     - 890 ps
-     - 890 ps
+     - 118
+     - south
+     - M5
+     - x 5.1 to 61.26
+     - 0.48
+   * - ``scan_in[*]``
+     - 40
+     - south
+     - M5
+     - x 134.46 to 168.156
+     - 0.864
+   * - ``scan_out[*]``
+     - 40
+     - south
+     - M5
+     - x 169.02 to 202.716
+     - 0.864
+   * - ``ctl_rst_n``, ``ctl_clk``, ``clk``, ``rst_n``, ``test_mode``,
+       ``scan_en``
+     - 6
+     - south
+     - M5
+     - x 229.836 to 234.876, in that order
+     - 1.008
+   * - ``reprice_*``
+     - 66
+     - notch, south inner edge (y = 177.39)
+     - M3
+     - x 241.893 to 260.613
+     - 0.288
 
-Every such port is registered inside the block. Delays count from the mean
-arrival of the clock at the block's port registers.
+The reprice pins lie inside the block's rectangle, on the notch's south inner
+edge at the west end of the strip under the notch, since P1 runs up to the
+notch's west inner edge. They are drawn as M3 boxes from y = 176.99 to
+177.39 um and face the quote engine.
 
 Power
 -----
 
-M8 and M9 carry only power and are fed from bumps on a 50 um pitch,
-alternating VDD and VSS, over the L. The block's IR-drop share is 1.9% at the
-power-virus power in the top and 0.5% inside each partition, which together
-give the required 3% at 1.25 times that power.
+M8 and M9 carry only power. The block's supply pins are its M9 straps, which
+run north and south over the whole L and stop below the notch. In the second
+build they are 6 um wide on a 14 um pitch for each net, VDD and VSS
+interleaved, 35 straps of VDD and 34 of VSS.
 
-Bring-up
---------
+Bumps stand on a 50 um pitch and alternate VDD and VSS in both directions,
+over the L and never over the notch, whose bumps belong to the neighbour.
+The bumps are not drawn in the GDS, so the table below is the bump plan.
 
-1. Hold ``rst_n`` for at least 8 ``clk`` cycles and ``ctl_rst_n`` for at
-   least 4 ``ctl_clk`` cycles, both together, with both clocks running.
-2. Wait until ``STATUS.CORE_RESET`` reads 0, then clear
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - columns
+     - 10, x = 14.952 + 50k um (k = 0 to 9), centred on the block
+   * - rows
+     - 7, y = 18.39 + 50j um (j = 0 to 6), so that row 3 stands just below
+       the notch
+   * - net
+     - VDD where k + j is even, VSS where it is odd
+   * - left out
+     - every bump whose 16 um pad reaches into the notch (k = 5 to 9 with
+       j = 4 to 6)
+   * - count
+     - 28 VDD and 27 VSS
+
+Each pad feeds the M9 straps of its net under it. Sign-off takes these feed
+points as the supply (``signoff/llsc.sources.toml``, written by the grid
+script).
+
+The specification's static IR limit is 3% per rail from bump to cell pin at
+1.25 times power-virus power, which is 2.4% at the virus's own power. The
+block uses all of it, as 1.9% for the top (bump to partition pin and top
+cells) and 0.5% inside each partition. No part of the 3% is left to the
+package or the chip's own grid, so the chip must hold the specified supply
+at the bumps, and its drop up to the bumps comes out of its own budget. The
+measured figures give the chip no extra room either, because a later build
+may use the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at virus power
+     - VDD
+     - VSS
+     - run
+   * - top, bumps as sources
+     - 1.9%
+     - 0.97%
+     - 1.15%
+     - ``llsc_signoff`` (first build)
+   * - partition
+     - 0.5%
+     - 0.23%
+     - 0.25%
+     - ``llsc_part_signoff_rebuilt``
+   * - summed over the levels
+     - 2.4%
+     - 1.21%
+     - 1.40%
+     - ``llsc_hier`` (first build)
+
+Clocks
+------
+
+``clk`` (889 ps) and ``ctl_clk`` (1,778 ps) are separate pins, 1.008 um apart
+on the south edge. ``ctl_clk`` is divided from the core clock outside the
+block, and its rising edges must coincide with every second ``clk`` rising
+edge. The top's constraints allow the two pins to arrive up to 30 ps apart,
+early or late. That skew is added to the uncertainty of every path between
+the clocks (57 ps for setup and 38 ps for hold, against 27 ps and 8 ps within
+a clock), so a larger skew at the pins is not covered by the block's
+sign-off.
+
+The block's clock trees start at the pins. The table gives the insertion
+delay at each corner, measured with OpenSTA on the second build's netlist and
+SPEF with the ``func`` constraints of its views and the partition's Liberty
+view, in the sessions of ``make views-check``. The earliest
+``clk`` sinks are the index macros, which are clocked about 30 ps ahead of
+the flops, and the latest are P3's flops, whose figure is the arrival at
+P3's clock pin plus the partition's own insertion from its Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - of which inside P3
+     - ``ctl_clk`` earliest
+     - ``ctl_clk`` latest
+   * - SS
+     - 388.9 ps
+     - 555.2 ps
+     - 300.2 ps
+     - 408.0 ps
+     - 540.3 ps
+   * - TT
+     - 289.9 ps
+     - 421.9 ps
+     - 224.2 ps
+     - 312.6 ps
+     - 410.9 ps
+   * - FF
+     - 233.9 ps
+     - 346.8 ps
+     - 180.8 ps
+     - 256.2 ps
+     - 336.1 ps
+
+The flat run of the same build, with each partition's own netlist and SPEF,
+puts the top's registers at 439 to 508 ps and the partitions' flops at 480 to
+577 ps at SS (``llsc_route_second``).
+
+The top's Liberty views give a ``clk`` insertion that cannot be used. At SS
+its ``min_clock_tree_path`` is 377.6 ps and its ``max_clock_tree_path``
+215.6 ps, below the minimum and far short of the partitions' flops at up to
+555.2 ps. The figures above stand until the views are written again and pass
+the read-back. The ``ctl_clk`` insertion of the views (424.4 to 509.1 ps at
+SS) is in order.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and active low. Each enters a
+two-flop synchroniser in its own domain and then acts synchronously. The
+paths from the pins are bounded to one core period (889 ps) and carry no
+hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``rst_n``
+     - ``ctl_rst_n``
+   * - minimum low time
+     - 8 ``clk`` cycles
+     - 4 ``ctl_clk`` cycles
+   * - seen at the ports
+     - within 3 ``clk`` cycles of the falling edge
+     - within 2 ``ctl_clk`` cycles
+   * - ends
+     - at most 3 ``clk`` cycles after the rising edge, 4 in the partitions
+     - at most 3 ``ctl_clk`` cycles after the rising edge
+
+Both clocks must run during a reset. At power-up we use this sequence:
+
+1. Hold ``rst_n`` and ``ctl_rst_n`` low at the same time, each for at least
+   its minimum low time. Either may fall first.
+2. Release both, wait until ``STATUS.CORE_RESET`` reads 0, then clear
    ``FLAGS.CORE_RESET_SEEN``.
 3. Optionally run memory BIST and check ``BIST_STATUS``. BIST overwrites every
    table.
 4. Load the index, edge and accumulator tables.
 5. Set ``CTRL.RUN``.
 
-After any later core reset, ``RUN`` is 0 and ``CORE_RESET_SEEN`` is 1. Events
+After a later core reset, ``RUN`` is 0 and ``CORE_RESET_SEEN`` is 1. Events
 in flight at the reset are lost while the accumulators keep their updates, so
 software reloads ``value`` and ``published`` of every target and
-resynchronises the quote engine before it sets ``RUN`` again.
+resynchronises the quote engine before it sets ``RUN`` again. A control reset
+alone stops new ticks, but the core finishes what it holds. In scan
+(``test_mode`` = 1) the synchronisers are bypassed and the tester drives both
+resets directly.
+
+Port budgets
+------------
+
+Each budget is the share of the cycle left outside the block, and the block
+meets the rest. Delays count from the mean arrival of the port's clock at the
+block's port registers, not from the clock pin, so the chip's launching and
+capturing registers must be timed against that arrival (see the insertion
+delays above). Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and
+every output with a 5 fF load. Minimum delays are 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``, ``mbist`` (ps)
+     - ``shift`` (ps)
+   * - ``tick_tvalid``, ``tick_tdata`` (in), ``tick_tready`` (out)
+     - ``clk``
+     - 355
+     - 355
+   * - ``reprice_valid``, ``reprice_data`` (out), ``reprice_ready`` (in)
+     - ``clk``
+     - 355
+     - 355
+   * - ``axil_*``, in and out
+     - ``ctl_clk``
+     - 890
+     - 890
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 177.8, a fifth of the period
+     - 2,000, a fifth of the 10 ns shift period
+   * - ``rst_n``, ``ctl_rst_n``
+     - none
+     - at most 889 from the pin, no hold check
+     - as ``func``
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+
+The budgets are set in the top's interface constraints (``sdc/llsc``), and
+the port entries of the sign-off configuration and its limits check them in
+every mode.
+
+Timing exceptions
+-----------------
+
+The block has no multicycle path and no false path between clocks. Every
+exception and every mode setting of the hand-off constraints is listed
+here, with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - level, modes
+     - reason
+   * - ``set_max_delay 889 -ignore_clock_latency`` from ``rst_n``,
+       ``ctl_rst_n``
+     - top, every mode
+     - the pins are asynchronous and enter two-flop synchronisers, so one
+       core period from the pin is enough
+   * - ``set_false_path -hold`` from ``rst_n``, ``ctl_rst_n``
+     - top, every mode
+     - the synchronisers resolve any arrival, so there is no hold
+       requirement
+   * - 57 ps setup and 38 ps hold uncertainty between ``clk`` and
+       ``ctl_clk``
+     - top, every mode
+     - the 30 ps allowed between the two clock pins
+   * - 10% cell derate (0.90 early, 1.10 late) on the SRAM macros
+     - both levels, every mode
+     - the macros have a typical view only
+   * - ``set_case_analysis 0`` on ``scan_en``, and on ``test_mode`` at the
+       top
+     - both levels, ``func`` and ``mbist``
+     - functional operation and BIST hold the test inputs low
+   * - ``set_case_analysis 1`` on ``scan_en``, and on ``test_mode`` at the
+       top
+     - both levels, ``shift``
+     - scan shift, with the reset synchronisers bypassed
+   * - no ``set_driving_cell``, and ``scan_en`` left free at the partition
+     - both levels, the session that writes the Liberty views
+     - ``write_timing_model`` counts a driving cell into every arc, and the
+       top times the partition's ``scan_en`` in each of its own modes
+   * - ``set_case_analysis 0`` on the QN of the BIST select flops
+     - top ``mbist`` (``idx_bist_sel``), partition ``mbist``
+       (``bist_sel``)
+     - during BIST the select flops hold 1, so the macros see only the
+       engine's inputs. In ``func`` they are left free, so the switch into
+       and out of BIST is timed at speed
+   * - ``set_false_path -setup`` from ``scan_en``
+     - both levels, flow mode only, not handed off
+     - placement and repair leave the scan enable free so that shift paths
+       get hold repair. No sign-off mode times its setup at the core clock
+
+Scan and memory BIST
+--------------------
+
+The block has 40 scan chains, all shifted on ``clk`` with ``scan_en`` = 1
+and ``test_mode`` = 1 at 10 ns. ``ctl_clk`` must run at the same 10 ns,
+since chains pass from ``ctl_clk`` flops to ``clk`` flops through lockup
+latches. Sign-off times shift as its own mode. No capture mode is timed of
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - chains
+     - flops a chain
+   * - 7 to 0
+     - the top's eight chains
+     - 808 to 809
+   * - 8p+15 to 8p+8
+     - partition p's eight chains
+     - 623 to 624
+
+Every flop is an ASAP7 SDFH, which has only an inverted output, so each
+stage inverts the shifted data and the tester's expected values must
+allow for the chain's length. The chain counts come from the scan shift
+simulation of all 40 chains on the final netlists of the first build
+(``llsc_hier``).
+
+Memory BIST is reached over AXI4-Lite only. A write of ``BIST_CTRL.START``
+runs March C- on all 26 macros at once, and ``BIST_STATUS`` and
+``BIST_FAIL`` give the result (see the interface specification's memory BIST
+section). The ``mbist`` mode times it at the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - ``ALL`` = 0 (solid pair)
+     - ``ALL`` = 1 (every background)
+   * - a partition's six macros
+     - 5,120 cycles
+     - 40,960 cycles, 40,967 in the netlist simulation (``llsc_hier``)
+   * - the two index macros
+     - 40,960 cycles, 40,984 in the netlist simulation (``llsc_hier``)
+     - 286,720 cycles, not simulated
+
+Estimates
+---------
+
+The SRAM macros are the kit's ``fakeram7_2048x39``, ``fakeram_256x128`` and
+``fakeregfile_128x64``, which come with a typical Liberty view and an
+abstract LEF only. The following rest on them and are estimates:
+
+* every timing figure of a path that starts or ends at a macro, at SS and FF,
+  which use the typical view with the 10% derate above. This includes the
+  index read, the edge read and the accumulator loop, the partition's
+  Liberty views and the top's views built from them,
+* the hold margin at the macros' inputs, and the 30 ps by which the index
+  macros are clocked ahead of the flops,
+* every IR and power figure, which takes the macros' power at one access per
+  cycle from the specification's estimates,
+* the GDS, in which the three macro cells are empty. The chip flow must merge
+  the real macro layouts, and DRC and LVS inside them have not been run.

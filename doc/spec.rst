@@ -498,7 +498,7 @@ the band of rows beside it fed only along its rails.
    * - clocks, resets, ``test_mode``, ``scan_en``
      - south
      - M5
-     - x 118.0 to 123.0, 1 apart, at the hub's middle
+     - x 229.9 to 234.9, 1 apart, at the hub's southeast corner
    * - ``scan_in``, ``scan_out`` (80)
      - south
      - M5

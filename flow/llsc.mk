@@ -103,9 +103,11 @@ $(TOP_VIEWS)/llsc_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/views.hash
 	@mkdir -p $(@D)
 	VIEWS_CORNER=$* VIEWS_OUT=$@ $(TOP_OPENROAD) flow/llsc/views.tcl > $(TOP_VIEWS)/$*.log 2>&1 || (tail -20 $(TOP_VIEWS)/$*.log; exit 1)
 
-$(TOP_VIEWS)/llsc.v: $(TOP_BUILD)/final.odb
+# The netlist leaves out fill and tap cells, which have no timing and no place in an integrator's netlist.
+$(TOP_VIEWS)/llsc.v: $(TOP_BUILD)/final.odb scripts/hier/netlist.tcl
 	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/final.v $@
+	NETLIST_DB=$(TOP_BUILD)/final.odb NETLIST_TOP=llsc NETLIST_OUT=$@ $(TOP_OPENROAD) scripts/hier/netlist.tcl \
+	  > $(TOP_VIEWS)/netlist.log 2>&1 || (tail -20 $(TOP_VIEWS)/netlist.log; exit 1)
 
 $(TOP_VIEWS)/llsc.spef: $(TOP_BUILD)/final.odb
 	@mkdir -p $(@D)

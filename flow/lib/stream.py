@@ -22,6 +22,9 @@ technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = args.lef
+# The technology file streams DEF placement blockages to a layer of their own, which put a rectangle
+# over the top's notch; a blockage is no mask shape.
+options.lefdef_config.produce_placement_blockages = False
 
 layout = db.Layout()
 layout.read(args.def_file, options)
