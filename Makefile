@@ -10,7 +10,8 @@ PYTHON ?= python3
 include flow/llsc_part.mk $(filter-out flow/llsc_part.mk,$(sort $(wildcard flow/*.mk)))
 -include model/model.mk
 
-.PHONY: help test ci bench early top-early-synth floorplan-check floorplan-check-fault
+.PHONY: help test test-parts test-model ci bench bench-part bench-part-mutants bench-top early early-part top-early-synth \
+  floorplan-check floorplan-check-fault
 
 help:
 	@echo "make test       what CI runs"
@@ -18,19 +19,52 @@ help:
 	@echo "make part-place partition through placement"
 	@echo "make model      Murphi protocol models (needs rumur)"
 
+# Thread counts for the parts that CI runs side by side on 15 cores. The flow's openroad sessions take the 8
+# threads that the flow library sets.
+TEST_JOBS ?= 10
+BENCH_THREADS ?= 3
+MUTANT_THREADS ?= 12
+EARLY_THREADS ?= 4
+
+# A long part writes its own log, printing the verdict line when it passes and the log's tail when it fails.
+TEST_LOGS := build/ci/logs
+define logged
+@mkdir -p $(TEST_LOGS); start=$$(date +%s); \
+if { $(COMMAND); } > $(TEST_LOGS)/$@.log 2>&1; then \
+  echo "$@: $$(tail -1 $(TEST_LOGS)/$@.log | sed 's/; not run:.*//') ($$(( $$(date +%s) - start )) s)"; \
+else \
+  tail -40 $(TEST_LOGS)/$@.log; echo "$@ FAILED after $$(( $$(date +%s) - start )) s, log in $(TEST_LOGS)/$@.log"; exit 1; \
+fi
+endef
+
 # bench at both levels, coverage since the RTL freeze, mutants at the partition
-bench:
-	signoff run signoff/llsc_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/part-bench
-	signoff run signoff/llsc.toml --only lock,design,bench,coverage -j $(THREADS) --out build/ci/top-bench
+# The partition's mutants get a run of their own, so that they start with the benches and not after them.
+# They take longest, so they get the most threads.
+bench: bench-part bench-part-mutants bench-top
+
+bench-part: COMMAND = signoff run signoff/llsc_part.toml --only lock,design,bench,coverage -j $(BENCH_THREADS) \
+  --out build/ci/part-bench
+bench-part-mutants: COMMAND = signoff run signoff/llsc_part.toml --only mutants -j $(MUTANT_THREADS) \
+  --out build/ci/part-mutants
+bench-top: COMMAND = signoff run signoff/llsc.toml --only lock,design,bench,coverage -j $(BENCH_THREADS) --out build/ci/top-bench
+
+bench-part bench-part-mutants bench-top:
+	$(logged)
 
 # Constraints and taps before routing: the partition on its placed database, the top on its netlist,
 # since CI places only the partition.
-early: part-early top-early-synth
+early: early-part top-early-synth
 
+early-part: COMMAND = signoff run signoff/llsc_part.toml --early $(PART_BUILD)/place.odb -j $(EARLY_THREADS) \
+  --out $(PART_BUILD)/early
+early-part: $(PART_BUILD)/place.odb
+	$(logged)
+
+top-early-synth: COMMAND = signoff run signoff/llsc.toml --early build/llsc/synth.v -D part_views=build/llsc_part/views_place \
+  -j $(EARLY_THREADS) --out build/llsc/early-synth
 top-early-synth: $(call part_views,build/llsc_part/views_place)
 	$(MAKE) TOP_PART_VIEWS=build/llsc_part/views_place build/llsc/synth.v
-	signoff run signoff/llsc.toml --early build/llsc/synth.v -D part_views=build/llsc_part/views_place \
-	  --out build/llsc/early-synth
+	$(logged)
 
 # floorplan and scan targets on the placed partition
 CHECK_OPENROAD := openroad -no_init -exit
@@ -49,7 +83,16 @@ floorplan-check-fault: build/llsc_part/place.odb
 	grep -q "FAIL .* cells inside a macro keep-out" build/ci/floorplan_bad.log
 	@echo "floorplan check fails on the damaged partition, as it must"
 
-test: model-test bench early floorplan-check floorplan-check-fault
+# The parts run side by side, each target's output printed in one piece, and -k lets every part finish so
+# that one run shows every failure.
+test:
+	$(MAKE) --no-print-directory -k -j $(TEST_JOBS) --output-sync=target test-parts
+
+test-parts: test-model bench early floorplan-check floorplan-check-fault
+
+test-model: COMMAND = $(MAKE) --no-print-directory model-test
+test-model:
+	$(logged)
 
 ci: test
 

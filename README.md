@@ -71,12 +71,23 @@ The test command, which `.ci/run` calls, is
     make test
 
 It runs the reference model's tests, `signoff run --only
-lock,design,bench,coverage` on both levels with mutants at the partition, the
-partition's flow through placement, `signoff run --early` on each level, and
-the floorplan and scan check with its damaged-input case. From a clean clone
-with an empty HOME it passed in 24 minutes at commit a9bba63 on an otherwise
-idle machine, over the 20 minutes that CI aims at; mutants and coverage take
-most of it.
+lock,design,bench,coverage` on both levels, the partition's mutants in a
+sign-off run of their own, the partition's flow through placement, `signoff
+run --early` on each level, and the floorplan and scan check with its
+damaged-input case. These parts run side by side under `make -k -j 10`. Each
+sign-off run has its own output folder and thread count (`BENCH_THREADS`,
+`MUTANT_THREADS`, `EARLY_THREADS`) and writes its log to `build/ci/logs/`. A
+part that fails prints the tail of its log, and `make test` fails once the
+other parts have finished.
+
+Run one after another, the parts took 24 minutes at commit a9bba63 from a
+clean clone with an empty HOME on an otherwise idle machine. Side by side,
+from a clean clone of commit 157b65a with this Makefile and an empty HOME,
+they took 21 min 22 s on 7 of the 15 cores while place-and-route runs kept
+the machine busy (load average about 25). The partition's global placement
+(12 minutes) and the mutants (17.5 minutes) took longest there. The parallel
+test has not been timed on an idle machine, so the 20 minutes that CI aims at
+is not yet shown to hold.
 
 | target | what it does |
 |---|---|
