@@ -319,3 +319,18 @@ build's reports in the same way, and each fixes a case that failed there.
        input slew).
      - Flat timing (``make hier-timing``) with the slew at every partition
        pin, and sign-off ``electrical`` at the top.
+   * - C4
+     - Both resets fall together while BIST runs. A first draft of the
+       interface specification kept ``ABORTED`` set after both ended
+       (``BIST_STATUS`` 0x4); the RTL reads 0. No design can keep it: a reset
+       of both domains cannot be told from power-up, when the core's BIST
+       busy flag holds a random value, so a kept record would also report
+       ``ABORTED`` after some power-ups.
+     - minor
+     - The interface specification defines a reset of both domains as a
+       return of every register to its reset value (``ABORTED`` 0,
+       ``CORE_RESET_SEEN`` 1), and software that resets both during BIST
+       reloads the tables. The RTL is unchanged.
+     - Testbench ``both_reset`` (four trials, either reset leading by up to
+       7 cycles, both values of ``ALL``) and the reference model's tests from
+       random states.

@@ -440,7 +440,9 @@ A write with ``START`` = 0 only stores ``ALL``, and a refused ``START``
 leaves ``ALL`` unchanged. The response to an accepted ``START`` is given once
 every engine has started. An accepted ``START`` clears ``DONE``, ``FAIL``,
 ``ABORTED`` and ``BIST_FAIL``. A core reset clears ``DONE``, ``FAIL`` and
-``BIST_FAIL``, and sets ``ABORTED`` if BIST was running. When the last engine finishes, ``DONE`` is set and ``FAIL`` is
+``BIST_FAIL``, and sets ``ABORTED`` if BIST was running. A control reset
+clears ``ABORTED``, so a reset of both domains leaves it at 0 (see `Resets`_).
+When the last engine finishes, ``DONE`` is set and ``FAIL`` is
 the OR of ``BIST_FAIL``. BIST overwrites every table, so the tables must be
 loaded again afterwards. Each March C- run ends with every word holding its
 background, so a completed BIST leaves every table word at the last
@@ -511,3 +513,44 @@ table access in the first cycle after the reset receives SLVERR while the old
 access is still under way, and never the old access's data. A write whose
 address and data were both accepted before the control reset is carried
 out.
+
+In a reset of both domains, ``rst_n`` and ``ctl_rst_n`` are low at the same
+time, each for at least its minimum length, and either may fall first. It
+returns every register to its reset value and sets ``CORE_RESET_SEEN``,
+whatever the block was doing.
+The block cannot tell it from power-up, when the core's BIST busy flag
+starts at a random value, so it keeps no record of a BIST run that the reset
+stopped, and ``ABORTED`` reads 0 like the rest of ``BIST_STATUS``. Software
+that resets both domains while BIST may be running must therefore reload
+every table before it sets ``RUN``, as after power-up. Once both resets
+have ended and ``STATUS.CORE_RESET`` reads 0, the registers read as below,
+with either value of ``ALL`` and whether or not BIST or traffic was running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - value
+     - reason
+   * - ``CTRL``
+     - 0
+     -
+   * - ``STATUS``
+     - 0x1
+     - the core reset empties the pipeline and stops BIST
+   * - ``FLAGS``
+     - 0x1
+     - the control domain sees the core reset only after its own reset has
+       ended, so ``CORE_RESET_SEEN`` is set
+   * - ``BIST_CTRL``
+     - 0
+     -
+   * - ``BIST_STATUS``
+     - 0
+     - ``DONE``, ``FAIL`` and ``ABORTED`` are 0
+   * - ``BIST_FAIL``
+     - 0
+     -
+   * - ``TICK_COUNT``, ``EVENT_COUNT``
+     - 0
+     -

@@ -405,6 +405,7 @@ class Control:
         self.core_reset_seen = True
         self.run = False
         self.pipeline_idle = True
+        self.core_access_busy = False
         self.tick_count = 0
         self.event_count = 0
         self.bist_done = False
@@ -426,6 +427,12 @@ class Control:
         self.core_reset_seen = self.core_reset
         if access_in_flight:
             self.core_access_busy = True
+
+    def both_resets_begin(self):
+        # Whichever reset falls first, the control reset ends after the core
+        # reset has stopped BIST, so ABORTED is cleared as at power-up.
+        self.core_reset_begin()
+        self.control_reset()
 
     def core_access_done(self):
         self.core_access_busy = False

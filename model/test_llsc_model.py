@@ -404,3 +404,83 @@ def test_power_up_with_both_resets_leaves_core_reset_seen():
     control.control_reset()
     control.core_reset_end()
     assert control.read(m.FLAGS) == (m.OKAY, 1)
+
+
+AFTER_BOTH_RESETS = {
+    m.ID: 0x4C4C5343,
+    m.CTRL: 0,
+    m.STATUS: 0b001,
+    m.FLAGS: 1,
+    m.BIST_CTRL: 0,
+    m.BIST_STATUS: 0,
+    m.BIST_FAIL: 0,
+    m.TICK_COUNT: 0,
+    m.EVENT_COUNT: 0,
+    m.LANES_REG: 4,
+}
+
+
+def registers(control):
+    return {offset: control.read(offset)[1] for offset in AFTER_BOTH_RESETS}
+
+
+@pytest.mark.parametrize("bist_ctrl", [1, 3])
+def test_both_resets_during_bist_clear_every_status(bist_ctrl):
+    control = ready_control()
+    assert control.write(m.BIST_CTRL, bist_ctrl) == m.OKAY
+    control.both_resets_begin()
+    assert control.read(m.STATUS) == (m.OKAY, 0b101)
+    control.core_reset_end()
+    assert registers(control) == AFTER_BOTH_RESETS
+    assert not control.engine.tables_valid
+    assert control.write(m.BIST_CTRL, 1) == m.OKAY
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_both_resets_look_like_power_up(seed):
+    # Power-up starts every flop at random, BIST busy included, so both
+    # resets from any state must read alike.
+    rng = random.Random(seed)
+    control = m.Control()
+    for name in ("run", "pipeline_idle", "core_access_busy", "bist_busy", "core_reset",
+                 "core_reset_seen", "bist_all", "bist_done", "bist_aborted"):
+        setattr(control, name, rng.random() < 0.5)
+    control.bist_fail = rng.getrandbits(26)
+    control.tick_count = rng.getrandbits(32)
+    control.event_count = rng.getrandbits(32)
+    control.both_resets_begin()
+    control.core_reset_end()
+    assert registers(control) == AFTER_BOTH_RESETS
+
+
+def test_control_reset_after_the_abort_clears_aborted():
+    control = ready_control()
+    control.write(m.BIST_CTRL, 1)
+    control.core_reset_begin()
+    control.core_reset_end()
+    assert control.read(m.BIST_STATUS) == (m.OKAY, 0b100)
+    control.control_reset()
+    assert control.read(m.BIST_STATUS) == (m.OKAY, 0)
+    assert control.read(m.BIST_FAIL) == (m.OKAY, 0)
+
+
+def test_control_reset_alone_lets_a_later_core_reset_abort():
+    control = ready_control()
+    control.write(m.BIST_CTRL, 3)
+    control.control_reset()
+    assert control.read(m.STATUS) == (m.OKAY, 0b011)
+    assert control.read(m.BIST_CTRL) == (m.OKAY, 0)
+    control.core_reset_begin()
+    control.core_reset_end()
+    assert control.read(m.BIST_STATUS) == (m.OKAY, 0b100)
+
+
+def test_both_resets_clear_an_old_abort():
+    control = ready_control()
+    control.write(m.BIST_CTRL, 1)
+    control.core_reset_begin()
+    control.core_reset_end()
+    assert control.read(m.BIST_STATUS) == (m.OKAY, 0b100)
+    control.both_resets_begin()
+    control.core_reset_end()
+    assert registers(control) == AFTER_BOTH_RESETS

@@ -241,8 +241,7 @@ module llsc_tb;
       bench.events_received++;
       bench.events_since_core_reset++;
       last_event_cycle = cycle;
-      bench.event_toggled |= bench.event_previous ^ seen.reprice_data;
-      bench.event_previous = seen.reprice_data;
+      bench.event_activity.sample(seen.reprice_data);
     end
     event_stalled = seen.reprice_valid && !seen.reprice_ready;
     stalled_data = seen.reprice_data;
@@ -754,17 +753,31 @@ module llsc_tb;
     axil_abort = 1'b0;
   endtask
 
-  // Phase 0 pulses both resets from a clk edge that is also a ctl_clk edge, phase 1 from the one between.
-  task automatic pulse_both_resets(int phase, int length = 8);
+  // Phase 0 pulses both resets from a clk edge that is also a ctl_clk edge, phase 1 from the one between. A
+  // positive lead drops ctl_rst_n that many clk cycles before rst_n, a negative one drops rst_n first, and both
+  // rise together.
+  longint unsigned both_resets_fell = 0;
+
+  task automatic pulse_both_resets(int phase, int length = 8, int lead = 0);
     flush();
     clk_step();
     while (ctl_clk != ((phase == 0) ? 1'b1 : 1'b0)) begin
       clk_step();
     end
-    rst_n = 1'b0;
+    if (lead < 0) begin
+      rst_n = 1'b0;
+      repeat (-lead) begin
+        clk_step();
+      end
+    end
     ctl_rst_n = 1'b0;
     axil_abort = 1'b1;
     axil_idle_outputs();
+    repeat ((lead > 0) ? lead : 0) begin
+      clk_step();
+    end
+    rst_n = 1'b0;
+    both_resets_fell = cycle;
     repeat (length) begin
       clk_step();
     end

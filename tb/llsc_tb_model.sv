@@ -97,6 +97,51 @@ typedef struct packed {
   logic [1:0] check;
 } operation_t;
 
+// A bit counts as toggled once it has been seen to rise and to fall between two samples.
+class toggle_record;
+
+  logic [63:0] mask;
+  logic [63:0] previous;
+  logic [63:0] rose;
+  logic [63:0] fell;
+  bit sampled;
+
+  function new(int width);
+    mask = (width >= 64) ? '1 : ((64'd1 << width) - 64'd1);
+    clear();
+  endfunction
+
+  function void clear();
+    previous = '0;
+    rose = '0;
+    fell = '0;
+    sampled = 1'b0;
+  endfunction
+
+  function void sample(logic [63:0] data);
+    data &= mask;
+    if (sampled) begin
+      rose |= ~previous & data;
+      fell |= previous & ~data;
+    end
+    previous = data;
+    sampled = 1'b1;
+  endfunction
+
+  function logic [63:0] missing();
+    return mask & ~(rose & fell);
+  endfunction
+
+  function int toggled();
+    return $countones(mask & rose & fell);
+  endfunction
+
+  function int width();
+    return $countones(mask);
+  endfunction
+
+endclass
+
 class llsc_bench;
 
   longint unsigned cycle_now = 0;
@@ -213,23 +258,37 @@ class llsc_bench;
   endfunction
 
   // toggle activity
-  logic [23:0] update_previous [4][4];
-  logic [23:0] update_toggled [4][4];
-  logic [23:0] value_previous [4][4];
-  logic [23:0] value_toggled [4][4];
-  logic [63:0] event_previous = '0;
-  logic [63:0] event_toggled = '0;
+  toggle_record move_activity;
+  toggle_record product_activity [4][4];
+  toggle_record update_activity [4][4];
+  toggle_record value_activity [4][4];
+  toggle_record event_activity;
+  toggle_record readback_activity;
 
-  function void clear_activity();
+  function new();
+    move_activity = new(16);
+    event_activity = new(64);
+    readback_activity = new(32);
     for (int partition = 0; partition < 4; partition++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        update_previous[partition][bank] = '0;
-        update_toggled[partition][bank] = '0;
-        value_previous[partition][bank] = '0;
-        value_toggled[partition][bank] = '0;
+        product_activity[partition][bank] = new(32);
+        update_activity[partition][bank] = new(24);
+        value_activity[partition][bank] = new(24);
       end
     end
-    event_toggled = '0;
+  endfunction
+
+  function void clear_activity();
+    move_activity.clear();
+    event_activity.clear();
+    readback_activity.clear();
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        product_activity[partition][bank].clear();
+        update_activity[partition][bank].clear();
+        value_activity[partition][bank].clear();
+      end
+    end
   endfunction
 
   // tick arithmetic at acceptance
@@ -238,6 +297,7 @@ class llsc_bench;
     int move;
     source = int'(tick.source);
     move = int'($signed(tick.move));
+    move_activity.sample(64'(tick.move));
     if (index_loaded[source] != 2'b11) begin
       fail($sformatf("bench: tick of source %0d whose index entry was never loaded", source));
       return;
@@ -269,10 +329,9 @@ class llsc_bench;
         difference = sum - accumulator_published[partition][target];
         magnitude = (difference < 0) ? -difference : difference;
         bank = target % 4;
-        update_toggled[partition][bank] |= update_previous[partition][bank] ^ 24'(update);
-        update_previous[partition][bank] = 24'(update);
-        value_toggled[partition][bank] |= value_previous[partition][bank] ^ 24'(sum);
-        value_previous[partition][bank] = 24'(sum);
+        product_activity[partition][bank].sample(64'(32'(move * beta)));
+        update_activity[partition][bank].sample(64'(24'(update)));
+        value_activity[partition][bank].sample(64'(24'(sum)));
         accumulator_value[partition][target] = sum;
         if (magnitude >= accumulator_threshold[partition][target] * 256) begin
           expected_event_t expected;

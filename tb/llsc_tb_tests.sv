@@ -31,14 +31,48 @@
     read_register(accumulator_address(partition, target, field), data);
   endtask
 
-  task automatic check_toggles(string what, logic [23:0] toggled [4][4]);
+  // One figure for each group: the bits that both rose and fell. Returns the bits that did not.
+  function automatic int toggle_group(string name, toggle_record records [$]);
+    int toggled;
+    int total;
+    int reported;
+    toggled = 0;
+    total = 0;
+    reported = 0;
+    foreach (records[slot]) begin
+      toggled += records[slot].toggled();
+      total += records[slot].width();
+      if (records[slot].missing() != 0 && reported < 4) begin
+        $display("toggle %s, record %0d: bits %h did not both rise and fall", name, slot, records[slot].missing());
+        reported++;
+      end
+    end
+    $display("toggle %s: %0d of %0d bits rose and fell", name, toggled, total);
+    figure($sformatf("toggle_%s_bits", name), toggled);
+    return total - toggled;
+  endfunction
+
+  task automatic check_workload_toggles();
+    toggle_record products [$];
+    toggle_record updates [$];
+    toggle_record values [$];
+    int missed;
     for (int partition = 0; partition < 4; partition++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        if (toggled[partition][bank] != 24'hFFFFFF) begin
-          bench.fail($sformatf("%s of partition %0d sub-bank %0d toggle only %h", what, partition, bank,
-            toggled[partition][bank]));
-        end
+        products.push_back(bench.product_activity[partition][bank]);
+        updates.push_back(bench.update_activity[partition][bank]);
+        values.push_back(bench.value_activity[partition][bank]);
       end
+    end
+    missed = toggle_group("move", '{bench.move_activity});
+    missed += toggle_group("product", products);
+    missed += toggle_group("update", updates);
+    missed += toggle_group("value", values);
+    missed += toggle_group("event", '{bench.event_activity});
+    missed += toggle_group("readback", '{bench.readback_activity});
+    figure("toggle_missed_bits", missed);
+    if (missed != 0) begin
+      bench.fail($sformatf("workload toggle check: %0d bits did not both rise and fall", missed));
     end
   endtask
 
@@ -54,7 +88,8 @@
     longint end_ns;
     logic [31:0] first_snapshot [4][4][4];
     logic [31:0] second_snapshot;
-    logic [23:0] read_toggled;
+    int frozen_bit;
+    logic [15:0] move_mask;
     betas[0] = 16'h5555;
     betas[1] = 16'hAAAA;
     betas[2] = 16'h3333;
@@ -101,6 +136,13 @@
       end
     end
 
+    // Holding one move bit at 0 is a bad input for the toggle check, and is run only by hand.
+    move_mask = 16'hFFFF;
+    if ($value$plusargs("freeze_move_bit=%d", frozen_bit)) begin
+      move_mask[frozen_bit] = 1'b0;
+      $display("workload moves with bit %0d held at 0", frozen_bit);
+    end
+
     // traffic
     total_ticks = 4800;
     for (int number = 0; number < total_ticks; number++) begin
@@ -109,9 +151,9 @@
       pair = (number / 2) % 4;
       source_a = 12'h155 + 16 * pair;
       if (number % 2 == 0) begin
-        bench.send_tick(source_a, 16'h5555, number);
+        bench.send_tick(source_a, int'(16'h5555 & move_mask), number);
       end else begin
-        bench.send_tick(source_a ^ 12'hFFF, 16'hAAAA, int'(~32'(number - 1)));
+        bench.send_tick(source_a ^ 12'hFFF, int'(16'hAAAA & move_mask), int'(~32'(number - 1)));
       end
     end
     bench.clear_activity();
@@ -129,18 +171,12 @@
     stop_and_drain();
     check_counters();
 
-    // activity
-    check_toggles("updates", bench.update_toggled);
-    check_toggles("values", bench.value_toggled);
-    if (bench.event_toggled != '1) begin
-      bench.fail($sformatf("event data bits toggled: %h", bench.event_toggled));
-    end
-
-    // read-back toggles
+    // read-back, before and after four more ticks
     for (int pair = 0; pair < 4; pair++) begin
       for (int partition = 0; partition < 4; partition++) begin
         for (int bank = 0; bank < 4; bank++) begin
           read_field(partition, 4 * bank_rows[pair] + bank, FIELD_VALUE, first_snapshot[pair][partition][bank]);
+          bench.readback_activity.sample(64'(first_snapshot[pair][partition][bank]));
           if (first_snapshot[pair][partition][bank] !== bench.expected_field(partition, 4 * bank_rows[pair] + bank,
                                                                              FIELD_VALUE)) begin
             bench.fail($sformatf("value of partition %0d target %0d reads %h, expected %h", partition,
@@ -155,19 +191,16 @@
     end
     set_run(1'b1);
     stop_and_drain();
-    read_toggled = '0;
     for (int pair = 0; pair < 4; pair++) begin
       for (int partition = 0; partition < 4; partition++) begin
         for (int bank = 0; bank < 4; bank++) begin
           read_field(partition, 4 * bank_rows[pair] + bank, FIELD_VALUE, second_snapshot);
-          read_toggled |= 24'(first_snapshot[pair][partition][bank] ^ second_snapshot);
+          bench.readback_activity.sample(64'(second_snapshot));
         end
       end
     end
     bench.check_all_accumulators();
-    if (read_toggled != 24'hFFFFFF) begin
-      bench.fail($sformatf("read-back values toggle only %h", read_toggled));
-    end
+    check_workload_toggles();
   endtask
 
   task automatic measure_window_start(int warmup_ticks, output longint start_ns);
@@ -949,10 +982,7 @@
     flush();
     started = cycle;
     bench.forget_tables();
-    read_register(STATUS_ADDRESS, data);
-    if (!data[STATUS_BIST_BUSY]) begin
-      bench.fail($sformatf("STATUS reads %h right after BIST start", data));
-    end
+    bench.read_expect(STATUS_ADDRESS, 32'h3, OKAY);
     bench.read_expect(BIST_STATUS_ADDRESS, 32'h0, OKAY);
     bench.read_expect(BIST_FAIL_ADDRESS, 32'h0, OKAY);
     bench.read_expect(BIST_CTRL_ADDRESS, 32'h0, OKAY);
@@ -980,6 +1010,15 @@
     bench.read_expect(CTRL_ADDRESS, 32'h0, OKAY);
     bench.write_expect(CTRL_ADDRESS, 32'h1, SLVERR);
     bench.write_expect(BIST_CTRL_ADDRESS, 32'h1, SLVERR);
+
+    // The partition engines are done after 5,120 cycles and the index pair runs on alone.
+    flush();
+    while (cycle < started + 5400) begin
+      clk_step();
+    end
+    bench.read_expect(STATUS_ADDRESS, 32'h3, OKAY);
+    bench.read_expect(BIST_STATUS_ADDRESS, 32'h0, OKAY);
+    bench.read_expect(BIST_FAIL_ADDRESS, 32'h0, OKAY);
 
     // to completion
     polls = 0;
@@ -1486,6 +1525,39 @@
     stop_and_drain();
     check_counters();
     bench.check_all_accumulators();
+
+    // Both resets during BIST read as after power-up, with ABORTED at 0, whichever falls first. BIST overwrites
+    // the tables, so this comes last.
+    for (int trial = 0; trial < 4; trial++) begin
+      int polls;
+      int phase;
+      int lead;
+      int all;
+      longint unsigned started;
+      phase = trial % 2;
+      all = (trial == 1 || trial == 2) ? 1 : 0;
+      lead = (trial < 2) ? 0 : ((trial == 2) ? -7 : 7);
+      bench.write_expect(BIST_CTRL_ADDRESS, (all == 1) ? 32'h3 : 32'h1, OKAY);
+      flush();
+      started = cycle;
+      bench.forget_tables();
+      bench.read_expect(STATUS_ADDRESS, 32'h3, OKAY);
+      flush();
+      wait_cycles(bench.random_range(200, 3000));
+      pulse_both_resets(phase, 8, lead);
+      $display("both resets low from cycle %0d, %0d cycles after the BIST start (phase %0d, lead %0d, ALL = %0d)",
+        both_resets_fell, both_resets_fell - started, phase, lead, all);
+      poll_until_core_out(polls);
+      bench.read_expect(ID_ADDRESS, ID_VALUE, OKAY);
+      bench.read_expect(CTRL_ADDRESS, 32'h0, OKAY);
+      bench.read_expect(STATUS_ADDRESS, 32'h1, OKAY);
+      bench.read_expect(FLAGS_ADDRESS, 32'h1, OKAY);
+      bench.read_expect(BIST_CTRL_ADDRESS, 32'h0, OKAY);
+      bench.read_expect(BIST_STATUS_ADDRESS, 32'h0, OKAY);
+      bench.read_expect(BIST_FAIL_ADDRESS, 32'h0, OKAY);
+      check_counters();
+      bench.read_expect(LANES_ADDRESS, 32'd4, OKAY);
+    end
   endtask
 
   // reprice backpressure
@@ -1551,6 +1623,25 @@
     ready_hold_low = 1'b0;
     ready_percent = 100;
     stop_and_drain();
+
+    // A tick with a single event retires its tag as soon as the event reaches the output register, so from
+    // then on only the held output keeps IDLE at 0.
+    bench.load_index(12'h2F0, 0, 1, 0, 0, 0);
+    set_run(1'b1);
+    ready_hold_low = 1'b1;
+    bench.send_tick(12'h2F0, 16'h1800, 2);
+    while (!seen.reprice_valid) begin
+      clk_step();
+    end
+    wait_cycles(20);
+    set_run(1'b0);
+    bench.read_expect(STATUS_ADDRESS, 32'h0, OKAY);
+    bench.read_expect(accumulator_address(0, 64, FIELD_VALUE), 32'h0, SLVERR);
+    bench.write_expect(BIST_CTRL_ADDRESS, 32'h1, SLVERR);
+    flush();
+    ready_hold_low = 1'b0;
+    stop_and_drain();
+    bench.read_expect(STATUS_ADDRESS, 32'h1, OKAY);
     check_counters();
     bench.check_all_accumulators();
   endtask
