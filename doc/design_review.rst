@@ -295,7 +295,7 @@ build's reports in the same way, and each fixes a case that failed there.
    * - C2
      - Each partition pin is brought to the top registers' mean less the
        midpoint of the view's shortest and longest clock path (267.7 ps), but
-       the partition's registers sit 302.5 ps behind the pin on average, and
+       the partition's registers sit 303 ps behind the pin on average, and
        the far copies' pins cannot be made as early as the near ones'. Flat
        timing shows the partitions 40 to 70 ps late against the top, a clk
        spread of 137.7 ps at SS against 100 ps.
@@ -312,9 +312,9 @@ build's reports in the same way, and each fixes a case that failed there.
        BUFx4's slew. The partition's first hold buffer turns that slew into
        several hundred ps, and flat setup misses by 336.8 ps at SS.
      - serious
-     - The partition is built for a 30 ps slew at every data input, and its
-       views carry that slew as ``max_transition`` on every input pin (and a
-       BUFx4's slew on ``clk``), so the top's repair buffers long feeds near
+     - The partition is built for a small inverter at every data input (28 ps
+       at SS), and its views carry that slew as ``max_transition`` on every
+       input pin (and a BUFx4's slew on ``clk``), so the top's repair buffers long feeds near
        the pins and sign-off holds the top to it (specification, Partition
        input slew).
      - Flat timing (``make hier-timing``) with the slew at every partition

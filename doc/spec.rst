@@ -325,8 +325,8 @@ hold at SS and FF, with 5% OCV, 27 ps setup and 8 ps hold uncertainty, and a
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-The partitions' registers and SRAMs sit 259 to 322 ps behind their own clock
-pin at SS, 302.5 ps on average. The partition's views measure that mean on
+The partitions' registers and SRAMs sit 290 to 345 ps behind their own clock
+pin at SS, 323.7 ps on average (third partition layout). The partition's views measure that mean on
 its final netlist and SPEF, and the top delivers ``clk`` to each partition
 pin that much before the mean of its own registers. The midpoint of the
 view's shortest and longest clock path, which the first two top builds used,
@@ -368,12 +368,13 @@ taken at the slew that the partition was built with. A long top wire that
 reaches a pin with a few hundred ps of slew makes the partition's first hold
 buffer hundreds of ps slower, which the view cannot show (P3's scan inputs
 missed setup by 337 ps in flat timing on the second build). So the partition
-is built for a 30 ps slew at every data input, what a buffer beside the pin
-gives on the top's side, and for a BUFx4 at its clock pin, and each input pin
-of its views carries that slew as its ``max_transition``. The first builds
-assumed a BUFx4 at every input, about 15 ps at SS, which no buffer of the
-top's repair could reach with margin (the resizer's best was 8.2 ps at FF
-against 7.8 ps).
+is built for a small inverter at every data input that itself sees 60 ps,
+what a buffer beside the pin gives on the top's side, and for a BUFx4 at its
+clock pin. Each input pin of its views carries the largest slew that this
+gives as its ``max_transition``, measured on the final layout at each corner.
+The first builds assumed a BUFx4 at every input, about 15 ps at SS, which no
+buffer of the top's repair could reach with margin (the resizer's best was
+8.2 ps at FF against 7.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -382,14 +383,14 @@ against 7.8 ps).
      - data inputs (ps)
      - ``clk`` (ps)
    * - SS
-     - 30
-     - 41.64
+     - 28.26
+     - 39.17
    * - TT
-     - 30
-     - 29.58
+     - 23.06
+     - 27.77
    * - FF
-     - 30
-     - 22.40
+     - 19.91
+     - 21.09
 
 The top's repair then buffers every long feed close to the pin, and sign-off
 holds the top to these limits like any other.

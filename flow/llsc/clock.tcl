@@ -49,7 +49,7 @@ estimate_parasitics -placement
 source flow/llsc/clock_procs.tcl
 
 # leaf slew
-repair_clock_slew 45.0
+repair_clock_slew 45.0 33.0
 
 # The tree builder balances the gated branches only coarsely: after it, the registers' arrivals spread from
 # 420 to 540 ps at SS, with the latest in the strip, 350 um from the clock pin. Each branch that arrives
@@ -257,7 +257,7 @@ foreach inst $index_macros {
   puts [format "index macro %s: clock at %.1f ps, wanted %.1f ps" [$inst getName] [arrival [$inst getName]/clk] $macro_target]
 }
 puts "clock delays: $delays buffers"
-repair_clock_slew 45.0
+repair_clock_slew 45.0 33.0
 detailed_placement
 
 # constraints against the built trees

@@ -92,7 +92,8 @@ proc tree_branches {net} {
 
 # One buffer in front of a group of pins on one net, placed at their centre. A group of more than a few
 # register pins gets a stronger cell than asked for: a BUFx2 in front of 10 to 20 registers left their
-# clock pins at 100 to 150 ps of slew at TT on the second build.
+# clock pins at 100 to 150 ps of slew at TT on the second build. A partition's clock pin (12.7 fF) gets
+# a BUFx12f, since a BUFx4 there gave 63 ps against the 41.6 ps of the partition's view.
 set delays 0
 proc delay_pins {pins cell} {
   global delays
@@ -105,7 +106,10 @@ proc delay_pins {pins cell} {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  if {[llength $pins] > 12} {
+  set first [[ord::get_db_block] findITerm [lindex $pins 0]]
+  if {[[[$first getInst] getMaster] getName] eq "llsc_part"} {
+    set cell BUFx12f_ASAP7_75t_L
+  } elseif {[llength $pins] > 12} {
     set cell BUFx8_ASAP7_75t_L
   } elseif {[llength $pins] > 4 && $cell eq "BUFx2_ASAP7_75t_L"} {
     set cell BUFx4_ASAP7_75t_L
@@ -118,8 +122,8 @@ proc delay_pins {pins cell} {
 
 # Clock slew
 # Each driver in a clock network is upsized, one size a sweep, until its loads see at most 45 ps at SS
-# with placement parasitics. That leaves room for the routed wires under the 60 ps that sign-off
-# allows at TT.
+# with placement parasitics, and a partition's clock pin 33 ps, 80% of its view's 41.6 ps. That leaves
+# room for the routed wires under the 60 ps that sign-off allows at TT.
 set upsizes {
   BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx4f BUFx5 BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12
   BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24 ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
@@ -130,32 +134,30 @@ proc clock_drivers {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      lappend drivers $inst
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend drivers {*}[clock_drivers $output]
-      }
-    } elseif {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend drivers $inst
-      lappend drivers {*}[clock_drivers [[$inst findITerm GCLK] getNet]]
-    }
+    set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
+    if {!([is_tree_buffer $inst] || ([is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"))} continue
+    set next [[$inst findITerm $output] getNet]
+    if {$next eq "NULL"} continue
+    lappend drivers $inst
+    lappend drivers {*}[clock_drivers $next]
   }
   return $drivers
 }
 
-proc load_slew {inst} {
+# How far the worst load of a clock driver lies over its limit. A partition's clock pin has the lower
+# limit of the partition's view, less the same margin.
+proc load_excess {inst limit part_limit} {
   set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
-  set worst 0.0
+  set worst -1e9
   foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
-    }
+    if {![$iterm isInputSignal]} continue
+    set bound [expr {[[[$iterm getInst] getMaster] getName] eq "llsc_part" ? $part_limit : $limit}]
+    set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max] - $bound)}]
   }
   return $worst
 }
 
-proc repair_clock_slew {limit} {
+proc repair_clock_slew {limit part_limit} {
   global upsizes
   set block [ord::get_db_block]
   set drivers {}
@@ -166,7 +168,7 @@ proc repair_clock_slew {limit} {
     set swaps 0
     set over {}
     foreach inst $drivers {
-      if {[load_slew $inst] <= $limit} continue
+      if {[load_excess $inst $limit $part_limit] <= 0} continue
       regexp {^(.*)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> size flavour
       if {![dict exists $upsizes $size]} {
         lappend over [$inst getName]
@@ -179,8 +181,8 @@ proc repair_clock_slew {limit} {
     puts "clock slew sweep $sweep: $swaps drivers upsized, [llength $over] at their largest size"
     if {$swaps == 0} break
   }
-  set left [lmap inst $drivers { if {[load_slew $inst] <= $limit} continue; $inst getName }]
-  puts "clock slew: [llength $left] of [llength $drivers] drivers over $limit ps at SS: [lrange $left 0 9]"
+  set left [lmap inst $drivers { if {[load_excess $inst $limit $part_limit] <= 0} continue; $inst getName }]
+  puts "clock slew: [llength $left] of [llength $drivers] drivers over their limit at SS: [lrange $left 0 9]"
 }
 
 # Mean insertion delay of the partition at SS, from its clock pin's first cells to its registers and SRAMs,

@@ -245,8 +245,9 @@ foreach {match pin limit} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*directio
   dict set limits $pin $limit
 }
 set outputs [lmap {match pin} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction : output;} $text] {set pin}]
-if {[dict size $limits] < 100 || [llength $outputs] < 100} {
-  stop "the partition view $part_lib gives [dict size $limits] input limits and [llength $outputs] outputs"
+set inputs [llength [regexp -all -inline {pin\("[^"]+"\)\s*\{\s*direction : input;} $text]]
+if {[dict size $limits] == 0 || [dict size $limits] != $inputs || [llength $outputs] == 0} {
+  stop "the partition view $part_lib gives [dict size $limits] slew limits for $inputs inputs, and [llength $outputs] outputs"
 }
 set pin_report [open $out/pin_slew.txt w]
 puts $pin_report [format "%-8s %-24s %-6s %9s %9s" copy pin dir "slew ps" "limit ps"]

@@ -55,11 +55,13 @@ switch $mode {
 }
 
 # port electrical
-# Data inputs are built for a 30 ps slew, what a buffer beside the pin gives on the top's side; the
-# top's flow holds every input to it through the views. The clock comes from a BUFx4.
+# Data inputs are built for a small inverter that itself sees 60 ps, about 32 ps at the pin at SS, what
+# a buffer beside the pin gives on the top's side. The top's flow holds every input to that slew
+# through the views. The clock comes from a BUFx4.
 if {$mode ne "views"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-  set_input_transition 30 [all_inputs -no_clocks]
+  set_driving_cell -lib_cell INVx1_ASAP7_75t_L -pin Y -input_transition_rise 60 -input_transition_fall 60 \
+    [all_inputs -no_clocks]
 }
 set_load 5 [all_outputs]
 
