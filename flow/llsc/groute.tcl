@@ -24,6 +24,9 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/groute_
 # their roots. Each trim is routed afresh and measured again.
 source flow/llsc/clock_procs.tcl
 set insertion [part_insertion]
+# insert_buffer legalises each new buffer, which stops with SIGFPE in the detailed placer until the
+# placer has run once in the session.
+detailed_placement
 for {set trim 0} {$trim < 3} {incr trim} {
   estimate_parasitics -global_routing
   set top_mean [mean_arrival [top_sinks clk]]
