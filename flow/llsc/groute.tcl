@@ -9,6 +9,7 @@ read_sdc sdc/llsc/flow.sdc
 set_propagated_clock [all_clocks]
 set reports $build/reports
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # Signals reach M7 over the partitions, whose abstracts block M1 to M6. M1 only reaches the cell pins.
@@ -64,6 +65,38 @@ for {set trim 0} {$trim < 3} {incr trim} {
 }
 
 # timing at global route
+estimate_parasitics -global_routing
+# partition input buffers
+# Each partition data input whose slew at SS runs over 70% of its view's limit gets a BUFx4 of its own
+# just outside the pin-access band, so that the pin sees about the slew that the partition was built
+# for. Repair alone left 51 partition pins of the third build at up to 116 ps against 20 to 28 ps; on its
+# global-route database this step put 98 buffers in and left none over.
+set channel [open $part_views/llsc_part_SS.lib]
+set text [read $channel]
+close $channel
+if {![regexp {pin\("rst"\)\s*\{\s*direction : input;\s*max_transition : ([0-9.]+);} $text -> input_limit]} {
+  error "no input slew limit in $part_views/llsc_part_SS.lib"
+}
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "llsc_part"} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
+    if {[get_property [get_pins $pin] slew_max] < 0.7 * $input_limit} continue
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? -2.6 : 2.6}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $offset}]] \
+      -buffer_name pinbuf_$pin_buffers -net_name pinbuf_net_$pin_buffers
+    incr pin_buffers
+  }
+}
+puts "partition input buffers: $pin_buffers at [format %.1f [expr {0.7 * $input_limit}]] ps and over"
+detailed_placement
+global_route -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -68,9 +68,9 @@ if {$stage eq "final"} {
 # The view's setup and hold checks are single values, taken at the slew that the block was built with.
 # Each input pin gets that slew as its limit, the largest over the data inputs and the clock's own, so
 # that the top buffers a long feed near the pin rather than hand the block a slew that its first cells
-# turn into delay. The functional constraints give the slews.
+# turn into delay. The flow's constraints give the slews that the block was built with.
 if {$stage eq "final"} {
-  set ::sdc_mode func
+  set ::sdc_mode flow
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   set data_limit 0.0

@@ -55,13 +55,15 @@ switch $mode {
 }
 
 # port electrical
-# Data inputs are built for a small inverter that itself sees 60 ps, about 32 ps at the pin at SS, what
-# a buffer beside the pin gives on the top's side. The top's flow holds every input to that slew
-# through the views. The clock comes from a BUFx4.
-if {$mode ne "views"} {
+# Sign-off times the inputs from a BUFx4, as the specification has it. The flow builds the partition
+# for a small inverter at each data input that itself sees 60 ps, about 28 ps at the pin at SS, what
+# a buffer beside the pin gives on the top's side; the views hold the top's flow to that slew.
+if {$mode eq "flow"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
   set_driving_cell -lib_cell INVx1_ASAP7_75t_L -pin Y -input_transition_rise 60 -input_transition_fall 60 \
     [all_inputs -no_clocks]
+} elseif {$mode ne "views"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
 
