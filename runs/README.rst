@@ -182,3 +182,21 @@ on the typical-only SRAM model are estimates.
      - 0
      - 41 router markers; DRC not run
      - 29,260 cells
+   * - `llsc_part_third <llsc_part_third.rst>`_, SRAM pin vias, input slew
+     - partition
+     - floorplan to GDS and views, whole sign-off run
+     - +11.3
+     - 0
+     - +13.3
+     - 0
+     - 0 beyond stock, 0 router markers
+     - 37,330 placed cells, 50.8%
+   * - `llsc_notch_trial <llsc_notch_trial.rst>`_
+     - top
+     - L-shaped die, floorplan to global route (copies of the scripts)
+     - +19.1 (placement)
+     - not read
+     - -33.3 (before the tree)
+     - 0
+     - not run
+     - 21,373 cells
