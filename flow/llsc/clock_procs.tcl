@@ -230,3 +230,52 @@ proc balance_part_pins {goal estimate} {
     estimate_parasitics $estimate
   }
 }
+
+# One clock trim with the parasitics of the moment: early partition pins get a BUFx12f each (about 12 ps),
+# and when the partitions are late both register trees get a BUFx4 at their root (about 25 ps at global
+# route). A late branch that hangs on the partition feed misses the roots' delays, so it is brought to
+# the clk registers' mean on its own; on the third build such branches ended about 100 ps early.
+proc clock_trim {insertion label} {
+  set block [ord::get_db_block]
+  set top_mean [mean_arrival [top_sinks clk]]
+  set pins [part_pins]
+  set pin_mean [mean_arrival $pins]
+  set latest_pin [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
+  set pin_goal [expr {max($top_mean - $insertion, $latest_pin)}]
+  set wanted [expr {$pin_goal + $insertion}]
+  puts [format "%s: clk registers %.1f ps, partition pins %.1f ps (latest %.1f), goal %.1f ps" \
+    $label $top_mean $pin_mean $latest_pin $pin_goal]
+  set added 0
+  foreach pin $pins {
+    set count [expr {int(round(([arrival $pin] < $pin_goal - 4.0) * ($pin_goal - [arrival $pin]) / 12.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_pins [list $pin] BUFx4_ASAP7_75t_L
+      incr added
+    }
+  }
+  foreach clock {clk ctl_clk} {
+    set mean [mean_arrival [top_sinks $clock]]
+    set root [lindex [lmap inst [$block getInsts] {
+      if {![string match clkroot_${clock}* [$inst getName]]} continue
+      $inst getName
+    }] 0]
+    set count [expr {int(round(($mean < $wanted - 6.0) * ($wanted - $mean) / 25.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_pins [list $root/A] BUFx4_ASAP7_75t_L
+      incr added
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match clkmove_* [$inst getName]]} continue
+    set sinks [tree_sinks [[$inst findITerm Y] getNet]]
+    if {[llength $sinks] == 0} continue
+    set mean [mean_arrival $sinks]
+    set count [expr {int(round(($mean < $wanted - 9.0) * ($wanted - $mean) / 25.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_pins [list [$inst getName]/A] BUFx4_ASAP7_75t_L
+      incr added
+    }
+  }
+  puts "$label: $added delay buffers"
+  return $added
+}

@@ -22,7 +22,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/groute_
 # Placement parasitics put the top's registers 56 ps and the partition pins 24 ps later than the routed
 # second build showed, so the two are brought together again with global-route parasitics: the early
 # partition pins get delay buffers, and when the partitions are late, both register trees get them at
-# their roots. Each trim is routed afresh and measured again.
+# their roots. Each trim is routed afresh and measured again, and once more after repair.
 source flow/llsc/clock_procs.tcl
 set insertion [part_insertion]
 # insert_buffer legalises each new buffer, which stops with SIGFPE in the detailed placer until the
@@ -30,36 +30,7 @@ set insertion [part_insertion]
 detailed_placement
 for {set trim 0} {$trim < 3} {incr trim} {
   estimate_parasitics -global_routing
-  set top_mean [mean_arrival [top_sinks clk]]
-  set pins [part_pins]
-  set pin_mean [mean_arrival $pins]
-  set latest_pin [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
-  set pin_goal [expr {max($top_mean - $insertion, $latest_pin)}]
-  set wanted [expr {$pin_goal + $insertion}]
-  puts [format "clock trim %d: clk registers %.1f ps, partition pins %.1f ps (latest %.1f), goal %.1f ps" \
-    $trim $top_mean $pin_mean $latest_pin $pin_goal]
-  set added 0
-  foreach pin $pins {
-    set count [expr {int(round(([arrival $pin] < $pin_goal - 4.0) * ($pin_goal - [arrival $pin]) / 15.0))}]
-    for {set i 0} {$i < $count} {incr i} {
-      delay_pins [list $pin] BUFx4_ASAP7_75t_L
-      incr added
-    }
-  }
-  foreach clock {clk ctl_clk} {
-    set mean [mean_arrival [top_sinks $clock]]
-    set root [lindex [lmap inst [$block getInsts] {
-      if {![string match clkroot_${clock}* [$inst getName]]} continue
-      $inst getName
-    }] 0]
-    set count [expr {int(round(($mean < $wanted - 6.0) * ($wanted - $mean) / 15.0))}]
-    for {set i 0} {$i < $count} {incr i} {
-      delay_pins [list $root/A] BUFx4_ASAP7_75t_L
-      incr added
-    }
-  }
-  puts "clock trim $trim: $added delay buffers"
-  if {$added == 0} break
+  if {[clock_trim $insertion "clock trim $trim"] == 0} break
   detailed_placement
   global_route -congestion_iterations 100 -verbose
 }
@@ -113,6 +84,13 @@ repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_repair.rpt -verbose
+# A last trim after repair and the fresh route, which moved the partition pins by up to 30 ps on the third
+# build.
+estimate_parasitics -global_routing
+if {[clock_trim $insertion "clock trim after repair"] > 0} {
+  detailed_placement
+  global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_trim.rpt -verbose
+}
 write_stage groute
 
 # reports
