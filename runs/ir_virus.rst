@@ -1,0 +1,270 @@
+IR drop at power-virus activity, both levels
+============================================
+
+We ran the testbench's ``workload`` run on the final netlists of both levels and
+solved the static drop of each rail at the power that the run gives. The
+inputs were the signed-off partition layout (commit ea0723a) and the second top
+build (commit 9cfbf09), with the bench of commit 88d5995. ``make ir-maps``
+repeats every step: the netlists, a Verilator build of the bench around both
+netlists, the traced run, and one OpenROAD session a level at TT (0.7 V). The
+whole target took 55 minutes at two jobs, most of it compiling the bench.
+
+The trace covers the bench's own rate window, 4,096 cycles from the 400th
+accepted tick, and nothing of the table loading before it or the drain after
+it. In that window every partition gets four edges a tick over all four
+sub-banks, and consecutive moves and betas are bitwise complements::
+
+    ACTIVITY window 10330.625 to 13971.969 ns, 4096 cycles, 4096 ticks
+    FIGURE ticks_per_kcycle 1000
+    BENCH PASS
+
+A lane's move and beta registers toggle 4,096 times in the window, once a
+cycle. The run is zero-delay, so glitches are not counted.
+
+Activity and power
+------------------
+
+OpenSTA annotated every pin of both netlists from the trace (127,991 of 127,991
+in each partition copy, 100,789 of 100,789 at the top). The check asks for 95%,
+the share that sign-off's own power check asks of its trace, so that the pins
+left to OpenSTA's propagated estimate cannot move the power by more than a few
+percent.
+
+The macros are counted at the specification's figures in place of their
+Liberty power, since the fakeram views are no model of the real arrays: 5 mW
+for each index macro, 4 mW for each edge macro and 6 mW for each accumulator
+macro. These are estimates, and so is every drop below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - macros
+     - partitions
+     - total
+   * - partition ``u_part1`` (the hottest of four copies, 52.31 to 52.42 mW)
+     - 20.42 mW (sequential 5.39, combinational 10.60, clock 4.41)
+     - 32.00 mW
+     -
+     - 52.42 mW
+   * - top
+     - 14.42 mW
+     - 10.00 mW
+     - 209.49 mW (each copy at its own figure)
+     - 233.91 mW
+
+The partition draws less than the early estimate of 81 mW, which assumed every
+net busy.
+
+Drop
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rail
+     - worst drop
+     - place
+     - share
+   * - partition
+     - VDD
+     - 1.72 mV (0.245%)
+     - accumulator macro ``g_bank[3]``, (108.13, 146.26) um
+     - 0.5%
+   * - partition
+     - VSS
+     - 1.74 mV (0.249%)
+     - accumulator macro ``g_bank[3]``, (108.13, 145.87) um
+     - 0.5%
+   * - top
+     - VDD
+     - 5.15 mV (0.736%)
+     - pins of ``u_part2``
+     - 1.9%
+   * - top
+     - VSS
+     - 6.08 mV (0.869%)
+     - pins of ``u_part2``
+     - 1.9%
+
+Summed over the levels, the drop is 0.98% on VDD and 1.12% on VSS at the
+virus's power, or 1.23% and 1.40% at 1.25 times that power, against the
+specification's 3%.
+
+.. image:: ir_virus_llsc_part_vdd.png
+.. image:: ir_virus_llsc_part_vss.png
+
+In the maps each bin shows the worst drop among the cell pins inside it, on a
+scale from none to the level's share. Macros are grey, and the partitions at
+the top take the colour of the drop at their pins. The cross marks the worst
+point, a numbered square each region's local maximum (tables below), and
+H1 to H3 the three worst bins among the cells, at least 15 um apart in the
+partition and 30 um at the top. ``make ir-maps IR_PICTURES=runs`` writes the
+pictures again.
+
+Partition regions, VSS (VDD within 0.2 mV of these):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - region
+     - local worst
+     - of the share
+   * - 1
+     - multiply lanes
+     - 1.04 mV at (43.15, 88.56) um
+     - 30%
+   * - 2
+     - crossbar (drivers of the sub-bank inputs)
+     - 0.90 mV at (46.49, 91.80) um
+     - 26%
+   * - 3
+     - sub-bank pipelines
+     - 0.96 mV
+     - 28%
+   * - 4
+     - edge fetch
+     - 1.01 mV
+     - 29%
+   * - 5
+     - event FIFO
+     - 0.83 mV
+     - 24%
+   * - 6
+     - accumulator macros
+     - 1.74 mV (east pair; the west pair 1.64 mV)
+     - 50%
+   * - 7
+     - edge macros
+     - 0.42 mV
+     - 12%
+   * - H1 to H3
+     - cells beside the accumulator macros' clock buffers
+     - 1.12 to 1.28 mV
+     - 32 to 37%
+
+The lanes and the crossbar, where the plan expected the hot spots, use under a
+third of the share. The cell rows beside the accumulator macros are the
+warmest, since the macros' own current runs through the same M5 and M6 straps
+there. No strap was added anywhere in the partition.
+
+.. image:: ir_virus_llsc_vdd.png
+.. image:: ir_virus_llsc_vss.png
+
+Top regions, VSS (VDD alike):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - region
+     - local worst
+     - of the share
+   * - 1
+     - merge
+     - 1.28 mV
+     - 10%
+   * - 2
+     - sequence table
+     - 1.40 mV
+     - 11%
+   * - 3 to 5
+     - the three densest clock-buffer clusters (40 to 49 buffers in 10 x 10 um)
+     - 0.95 to 1.30 mV
+     - 7 to 10%
+   * - 6
+     - strip under the notch
+     - 4.20 mV at (254.58, 177.12) um (H1)
+     - 32%
+   * - 7
+     - hub
+     - 3.66 mV at (178.63, 164.70) um (H2), 13 um below P1's pin edge
+     - 28%
+   * - 8
+     - index macros
+     - 1.56 mV
+     - 12%
+   * - 9 to 12
+     - pins of P0, P1, P2, P3
+     - 3.33, 5.76, 6.08, 3.41 mV (VDD 4.64, 5.07, 5.15, 4.45)
+     - 25 to 46%
+
+The clock-buffer clusters sit in the hub, which the bumps feed well, and use a
+tenth of the share. The strip and the hub's cells below P1 are the warmest top
+cells, fed through the partitions' neighbourhood, where each partition
+draws 75 mA. The partitions' pins themselves are the worst points, as in the
+early runs. Every region is within its share, so no strap was added at the
+top either.
+
+Two faults on the way
+---------------------
+
+The first trace annotated 42,305 of 127,991 partition pins (33%). Verilator
+leaves out of a trace every name that begins with an underscore, which is every
+cell that synthesis left unnamed. With ``--trace-underscore`` the trace holds
+every pin.
+
+The first feed put each sign-off source on the grid as a pin of strap width,
+and the partition read 2.11% on VSS at the east accumulator macros. The solver
+has nodes on a strap only about every 0.6 um and at vias, and many of those
+small pins held none, so they fed nothing. Each source is now a voltage source
+of the footprint of the top's M7 strap (0.544 um) at the partition, as the early
+partition IR run feeds it, and of the M9 strap's width under each bump at the
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - pins annotated
+     - cell power
+     - VDD
+     - VSS
+   * - first trace (``u_part0``)
+     - 33%
+     - 68 mW (mostly OpenSTA's estimate)
+     - not solved
+     - not solved
+   * - full trace (``u_part1``), strap-width pins
+     - 100%
+     - 20.42 mW
+     - 0.48%
+     - 2.11%
+   * - full trace (``u_part1``), M7-footprint sources
+     - 100%
+     - 20.42 mW
+     - 0.245%
+     - 0.249%
+
+For the same partition layout sign-off's own check read 0.23% and 0.25% from
+its whole run, and for the first top build 0.97% and 1.15%. Its power adds the
+specification's macro figures to the views' own macro power, and counts the
+table loading too.
+
+The check
+---------
+
+``make ir-maps`` fails when a rail drops more than its level's share, when a
+copy's trace annotates under 95% of its pins, when the workload run does not
+pass or does not run at one tick a cycle, or when an input is missing,
+including a sign-off source that lies on no strap of its net (sources from
+another layout). ``make ir-maps-fault`` reads a trace that holds the
+partition's clock port alone, which must fail::
+
+    FAIL ir_virus_llsc_part: u_part0 annotates 0.00% of its pins, under 95%; VDD drops 0.663%, over the share of 0.5%; VSS drops 0.696%, over the share of 0.5%
+
+Not run or not checked
+----------------------
+
+* The third top build. Its committed sign-off sources belong to the grid of
+  commit ac4b928, and 205 of its 365 VDD points lie on no M9 strap of the
+  second build, so the top ran on the sources of that build's own grid (commit
+  ac36bdb). The figures here must be repeated on the final build.
+* The macro powers are the specification's estimates, and the SRAM views are
+  typical-only.
+* The partition is solved alone, with the top's M7 crossings as ideal sources,
+  and the top sees each partition as a block that draws its power at its pins.
+* Glitch power, and current density (the PDK gives no limit).
