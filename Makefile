@@ -102,7 +102,8 @@ ci: test
 FINAL_SIMS := SIM_PART_DB=build/llsc_part/final.odb SIM_TOP_DB=build/llsc/final.odb \
   XSIM_NETLIST=build/sims/netlist/llsc.v
 OWN_CHECKS := vt-share floorplan-final scan-sim-part scan-sim-part-fault scan-sim-top xsim-top bist-sim-part bist-sim-part-fault \
-  bist-sim-top bist-sim-top-fault vt-share-fault hier-timing hier-skew hier-ir hier-fault
+  bist-sim-top bist-sim-top-fault vt-share-fault hier-timing hier-skew hier-ir hier-fault ir-maps ir-maps-fault \
+  views-check views-check-fault
 
 .PHONY: signoff signoff-part signoff-top own-checks vt-share vt-share-fault floorplan-final
 
