@@ -184,10 +184,10 @@ on the typical-only SRAM model are estimates.
      - 29,260 cells
    * - `llsc_part_third <llsc_part_third.rst>`_, SRAM pin vias, input slew
      - partition
-     - floorplan to GDS and views, whole sign-off run
+     - floorplan to GDS and views, two whole sign-off runs, the second SIGNOFF PASS
      - +11.3
      - 0
-     - +13.3
+     - +10.1
      - 0
      - 0 beyond stock, 0 router markers
      - 37,330 placed cells, 50.8%

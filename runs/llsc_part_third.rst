@@ -27,18 +27,24 @@ A whole run on the new layout (``build/signoff/llsc_part_third``) passed 27 chec
     driver/func cfg_data[0], cfg_data[1], cfg_data[2] and 58 more: driven by INVx1_ASAP7_75t_L,
     and the specification has BUFx4_ASAP7_75t_L
 
-The constraints now use the INVx1 in the flow alone and the BUFx4 in every sign-off mode, and the
-partition was run again whole on the same layout (see the run table).
+The constraints now use the INVx1 in the flow alone and the BUFx4 in every sign-off mode (commit
+740e459), and the second whole run on the same layout (``build/signoff/llsc_part_final``, 4 cores,
+about 45 minutes beside the top's routing) passed every check and recorded its figures::
+
+    SIGNOFF PASS llsc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold fell from +13.3 to +10.1 ps there, since the BUFx4 gives the inputs a faster slew than the
+inverter that the flow built for.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - second layout (``llsc_part_signoff_rebuilt``)
-     - third layout, run ``llsc_part_third``
+     - third layout, second whole run
    * - setup, hold (worst mode and corner)
      - +12.6 ps, +15.3 ps
-     - +11.3 ps, +13.3 ps
+     - +11.3 ps, +10.1 ps (+13.3 ps in the first run)
    * - clock skew, latency at SS
      - 35.1 ps, 300 ps
      - 39.7 ps, 319 ps
