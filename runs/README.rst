@@ -200,3 +200,12 @@ on the typical-only SRAM model are estimates.
      - 0
      - not run
      - 21,373 cells
+   * - `llsc_route_third <llsc_route_third.rst>`_, grid, pin-access band, feed balance
+     - top
+     - floorplan to GDS; sign-off timing, layout and flat checks by group
+     - +30.9
+     - 0
+     - +4.3
+     - 0
+     - 0 router markers; DRC run unfinished
+     - 31,305 placed cells, 51.3%

@@ -12,57 +12,61 @@ core clock.
 
 ![routed top level: the four partitions in the two arms of the L, the index macros and top cells in the hub](runs/llsc_route.png)
 
-**Status: not signed off.** The full RTL passes its testbench at both levels and is
-frozen. The partition is routed to GDS and signed off: its whole `signoff run`
-passes all 27 checks that apply. The top is routed to GDS and views. Its first
-build's whole sign-off run passed 20 checks, IR among them, and failed on
-clock-pin slew, one hold path, DRC markers of the top's grid and routing, and
-the flipped partitions' place in its GDS. The second build (a tree behind every
-clock gate, commit 9cfbf09) passes sign-off timing in every mode and corner
-(setup +17.5 ps, hold +1.9 ps) and leaves 66 clock pins over the slew limit;
-it has not had a whole run. Flat timing across the levels still misses setup on
-P3's scan inputs, and the core-clock spread is 137.7 ps at SS (see Open items).
+**Status: not signed off.** The RTL passes its testbench at both levels and is
+frozen. The partition's third layout (rebuilt for the top's DRC and input
+slew) passes its whole `signoff run`: SIGNOFF PASS, 28 checks. The top's third
+build (commit 480916c) routes with no router marker and passes sign-off
+setup and hold in every mode and corner; it has not had a whole sign-off run.
+It still misses the partitions' input slew limits on 44 pins, the core-clock
+spread across the hierarchy (145.3 ps at SS against 100 ps) and one flat hold
+path by 0.8 ps, and its DRC and LVS runs are listed below. One clean `make
+signoff` in one piece has not been run. The misses stand in `signoff/pending`
+and under Open items.
 
 The RTL is frozen at commit d181070. After it, an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test; none was needed since.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; their records are in
-`runs/`. Bench figures are from the top's whole sign-off run (`llsc_signoff`,
-commit cc2a2e8, the RTL of the freeze); CI reruns the bench on every commit. Partition figures are from its
-second whole sign-off run on the layout of commit ea0723a. Top figures are from
-the second build (commit 9cfbf09, run `llsc_route_second`) where it was checked,
-and otherwise from the first build (commit cc2a2e8) and its whole run.
+`runs/`. Bench, coverage and mutant figures are from sign-off runs on the RTL
+at commit 88d5995 (CI reruns them on every commit). Partition
+figures are from its whole run on the third layout (`llsc_part_third`, scripts
+of commit 740e459). Top figures are from the third build (`llsc_route_third`,
+scripts of commit 480916c) with the third partition layout's views, checked
+with `signoff run --only` by group and the project's flat checks, since a
+whole top run did not fit the session. Figures marked second build come from `llsc_route_second`.
 
 | target | requirement | result | run |
 |---|---|---|---|
 | throughput, power virus | 1,000 ticks per 1,000 cycles | 1,000 | bench `workload` |
 | latency, first event | at most 22 cycles | 19 | bench `latency` |
 | merge bursts (2,0), (3,0,0), 16 then 15 empty | 1,000 ticks per 1,000 cycles | 1,000 each | bench `burst` |
-| partition setup, every mode | slack at least 0 at 889 ps, SS | +12.6 ps | `llsc_part_signoff_rebuilt` |
-| partition hold, every mode | slack at least 0, SS and FF | +15.3 ps | `llsc_part_signoff_rebuilt` |
-| top setup, every mode (top's own timing) | slack at least 0 | +17.5 ps | `llsc_route_second` |
-| top hold, every mode, SS and FF | slack at least 0 | +1.9 ps | `llsc_route_second` |
-| flat timing across the levels | slack at least 0 | setup -336.8 ps at SS on 5 scan inputs of P3; hold +21.1 ps at SS, +3.0 ps at FF | `llsc_route_second` |
-| core-clock skew across the hierarchy | at most 100 ps | 137.7 ps at SS, 92.5 ps at FF (spread over all 26,310 sinks) | `llsc_route_second` |
-| top clock-pin slew at TT | at most 60 ps (sign-off) | 66 of 6,471 pins over, worst 152.6 ps | `llsc_route_second` |
-| partition clock skew and port skew | as sign-off sets | 35.1 ps, 8.4 ps | `llsc_part_signoff_rebuilt` |
-| SLVT share | at most 35% | 17.4% of 178,206 instances (partition 19.6%, top 5.9%) | `llsc_hier` (`make vt-share`) |
-| static IR drop, partition | 0.5% share | 0.25% VSS, 0.23% VDD | `llsc_part_signoff_rebuilt` |
-| static IR drop, top | 1.9% share | 0.97% VDD, 1.15% VSS (bumps as sources) | `llsc_signoff` (`ir`) |
-| IR drop summed over the levels | 3% at 1.25 times virus power (2.4% at its power) | 1.21% VDD, 1.40% VSS | `llsc_hier` (`make hier-ir`) |
-| partition utilization | 52% | 51.1% on the final layout | `llsc_part_signoff_rebuilt`, `make floorplan-final` |
-| channels between partitions | at most 12 um | 11.98 um | `make floorplan-final` |
-| top congestion over the strip | no overflow | none; busiest region the strip's west end (M6 87%) | `llsc_route` |
-| scan | 8 balanced chains a level | partition 8 x 623 to 624, top 8 x 808 to 809; shift simulation of all 40 chains passes on the final netlists | `llsc_hier` |
-| memory BIST on the final netlist | under 50,000 cycles | partition, all backgrounds: 40,967; index pair, solid: 40,984 | `llsc_hier` |
-| no unknown control output after reset | Icarus four-state run | passes on the RTL and on the top's final netlist | `llsc_hier` (`make xsim-top`) |
-| DRC, LVS, routing, partition | no marker beyond a stock block's | 0, LVS 7 of 7, 0 router markers | `llsc_part_signoff_rebuilt` |
-| DRC, LVS, routing, top | as above | 10,595 DRC markers (M4 width 10,347, M7 and M9 strap width 244), 41 router markers at P0's and P1's pin edge; LVS failed on the flipped partitions (stream since fixed) | `llsc_route`, `llsc_signoff` |
-| mutants | 85% of 30, 70% of 20 | partition 90%, 90%; top 83.3% | `llsc_part_signoff_rebuilt`, `llsc_signoff` |
-| coverage | 90% lines and branches | partition 99.6%, 99.5%; passes at the top | both sign-off runs, CI |
-| gatesim on the final netlists | every run from random starts | 24 of 24 at each level | both sign-off runs |
+| partition setup, every mode | slack at least 0 at 889 ps, SS | +11.3 ps | `llsc_part_third` |
+| partition hold, every mode | slack at least 0, SS and FF | +10.1 ps | `llsc_part_third` |
+| top setup, every mode (top's own timing) | slack at least 0 | +30.9 ps (second build +17.5 ps) | `llsc_route_third` |
+| top hold, every mode, SS and FF | slack at least 0 | +4.3 ps (second build +1.9 ps) | `llsc_route_third` |
+| flat timing across the levels | slack at least 0 | setup +15.3 ps at SS; hold -0.8 ps at SS on one path (scan input into the sequence table), +4.3 ps at FF | `llsc_route_third` (`make hier-timing`) |
+| slew at the partitions' input pins (flat) | at most the views' limit (28.26 ps data, 39.17 ps clk at SS) | 44 of 260 pins over at SS, worst 128.3 ps at P3's `scan_in[7]` (second build: 251, worst 945.7 ps) | `llsc_route_third` |
+| core-clock skew across the hierarchy | at most 100 ps | 145.3 ps at SS, 89.1 ps at FF; level means within 17 ps, the miss is top branches hung on the partition feed | `llsc_route_third` (`make hier-skew`) |
+| top clock-pin slew at TT | at most 60 ps (sign-off) | 5 of 6,471 pins over, worst 137.5 ps at the `ctl_clk` reset synchroniser (second build: 66, worst 152.6 ps); port skew 33.0 ps within its 44.45 ps | `llsc_route_third` |
+| partition clock skew and port skew | as sign-off sets | 39.7 ps, 13.4 ps | `llsc_part_third` |
+| SLVT share | at most 35% | top 5.8% of the top's cells at the clock stage; 17.4% of 178,206 instances on the second build | `llsc_route_third`, `llsc_hier` |
+| static IR drop, partition | 0.5% share | 0.26% | `llsc_part_third` |
+| static IR drop, top | 1.9% share | 1.23% and 1.03% on the two rails, worst at P1's supply pins (M7 and M9 narrower, same metal) | `llsc_route_third` (`ir`) |
+| IR at power-virus activity | shares as above | partition 0.245% VDD, 0.249% VSS; top 0.736%, 0.869% (previous partition layout, second top build) | `ir_virus` (`make ir-maps`) |
+| IR drop summed over the levels | 3% at 1.25 times virus power (2.4% at its power) | 1.23% VDD, 1.40% VSS at 1.25 times virus power | `ir_virus` |
+| partition utilization | 52% | 50.8% on the final layout | `llsc_part_third` |
+| channels between partitions | at most 12 um | 11.98 um | `make floorplan-final` (second build) |
+| top congestion | no overflow | 0 overflow at global route, 0 router markers after detailed route | `llsc_route_third` |
+| scan | 8 balanced chains a level | partition 8 x 623 to 624, top 8 x 808 to 809; shift simulation of all 40 chains passes on the second build's netlists | `llsc_hier` |
+| memory BIST on the final netlist | under 50,000 cycles | partition, all backgrounds: 40,967; index pair, solid: 40,984 (second build's netlists) | `llsc_hier` |
+| no unknown control output after reset | Icarus four-state run | passes on the RTL and on the second build's top netlist | `llsc_hier` (`make xsim-top`) |
+| DRC, LVS, routing, partition | no marker beyond a stock block's | 0, LVS 7 of 7, 0 router markers | `llsc_part_third` |
+| DRC, LVS, routing, top | as above | 0 router markers (41 before); LVS passes all but wells: 1,116 n-wells reported without a tap along P1's centre line, not diagnosed; the DRC run did not finish in the session | `llsc_route_third` |
+| mutants | 85% of 30, 70% of 20 | partition 90%, 90%; top 86.7%, 95% | `llsc_part_third`, top `--only mutants` on the bench of commit 88d5995 |
+| coverage | 90% lines and branches | partition 99.57%, 99.48%; top 99.57%, 99.29% | `llsc_part_third`, top `--only bench,coverage` |
+| gatesim on the final netlists | every run from random starts | partition 24 of 24; top not run on the third build | `llsc_part_third` |
 
 ## Building and testing
 
@@ -97,6 +101,8 @@ is not yet shown to hold.
 | `make part-early`, `make top-early` | `signoff run --early` on the placed database |
 | `make hier-timing`, `hier-skew`, `hier-ir`, `hier-fault` | flat timing of both levels in sta (every mode, SS and FF), core-clock skew across the hierarchy, IR drop summed over the levels, and each on its bad input |
 | `make sims` | scan shift, memory BIST and four-state reset simulations, with their failing cases |
+| `make ir-maps`, `ir-maps-fault` | static IR drop of both levels at power-virus activity from the bench's workload trace, with maps in `build/ir/maps` |
+| `make views-check`, `views-check-fault` | reads every hand-off view back (LEF, Liberty with netlist, SPEF and SDC, GDS) |
 | `make vt-share`, `vt-share-fault` | SLVT share over every instance, each partition copy counted |
 | `make floorplan-check`, `floorplan-final` | floorplan and scan targets (utilization, channels, pins, macros, chains) |
 | `make model` | Murphi models of the merge and the sub-bank pipeline (needs rumur; outside CI) |
@@ -127,18 +133,21 @@ Python 3 with pytest, and rumur for `make model`.
 
 | item | state |
 |---|---|
-| top clock slew | the second build's tree behind every gate leaves 66 clock pins over 60 ps at TT (worst 152.6 ps at the `ctl_clk` reset synchroniser); the first build had 5,150 |
-| core-clock skew across the hierarchy | 137.7 ps at SS on the second build (92.5 ps at FF): the partitions' flops sit 40 to 70 ps later than the top's mean, more than the views foretold, so the feed's target needs that offset |
-| flat timing | P3's scan inputs arrive with a slew that the partition was not built for (-336.8 ps in `func` at SS on the second build); the top must drive the partitions' inputs harder. Hold passes |
-| top routing and DRC | 41 spacing markers at P0's and P1's pin edge next to the top's VSS on M5, which the grid must keep further from the edge; 10,347 M4 width markers and 244 M7 and M9 strap-width markers from the top's grid, seen in the first deck run of the top |
-| top LVS | the first GDS had P2 and P3 164.16 um too low; with the stream fixed, the second build's lvs fails only on 1,128 n-wells without a tap inside P1's outline, not diagnosed |
-| top whole run | the second build has had sign-off timing and LVS only; DRC, IR and the rest ran on the first build |
-| top mutants | 83.3% of 30: BIST busy and compare flags that the top's bench cannot see (listed in `signoff/pending`) |
-| mutant survivors at the partition | five partition mutants survive that cannot be seen at the top's ports: a configuration response register loading in extra cycles, the partition BIST busy flag's reset (the index engine always runs longer), a BIST write enable stuck at 1 (it rewrites the word already held), and two extra sub-bank macro reads whose data is never used |
-| four-state simulation | Icarus 13 does not compile the RTL's variable part-selects of packed arrays, so the reset check runs on Yosys's elaboration of the RTL and on the top netlist |
+| one clean `make signoff` | not run in one piece; the partition's layout and the top's third build were made stage by stage in one session, and the top had sign-off by groups only |
+| top whole sign-off run | the third build had `--only timing`, `--only lvs,routing,ir,grid,power,placement,macros` and `--only drc` (the last did not finish: 42 of its 500 windows had run when the session ended) |
+| partition input slew at the top | 44 partition input pins over the views' limit at SS on the third build (worst 128.3 ps against 28.26 ps at P3's `scan_in[7]`); the buffer step beside each slow pin is in the global-route stage, tried on this build's database only |
+| core-clock skew across the hierarchy | 145.3 ps at SS (89.1 ps at FF) on the third build: level means within 17 ps, but branches moved onto the partition feed missed the roots' trim, and P2's pin sits 32 ps behind P0's; the trim now follows moved branches and runs again after repair, not yet in a build |
+| flat hold | -0.8 ps at SS on one scan input into the sequence table; sign-off hold at the top is +4.3 ps, under the aimed margin because the clock trims came after hold repair |
+| top clock slew | 5 clock pins of the `ctl_clk` reset synchroniser at up to 137.5 ps at TT |
+| top LVS | wells: 1,116 n-wells reported without a tap, all at x = 183.18 um (P1's centre line) on P1's rows, in the second and third builds alike; the merged GDS shows P1's rows with continuous n-wells that hold the partition's taps, and P1 passes alone; not diagnosed |
+| ECO stage | it still only swaps threshold voltages in the flow; procedures that insert and resize cells and reroute only the changed nets are being developed (`flow/lib/eco_route.tcl`, not yet in the flow) |
+| L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
+| hand-off views | `make views-check` reads every view back; on the second build it found four faults, fixed since (the top Liberty's clock insertion, a blockage shape in the notch of the GDS, fill cells in the netlist, the LEF's notch); not yet run on the third build |
+| IR at virus activity | `make ir-maps` ran on the previous partition layout and the second build (all within the shares, no strap added); not yet on the third build, whose M7 and M9 straps changed |
+| BIST, scan and four-state runs | passed on the second build's netlists; not rerun on the third build |
+| CI time | 21 min 22 s on 7 loaded cores; not yet timed on an idle machine against the 20-minute aim |
+| mutant survivors | top: four survivors that the ports cannot show (two partition BIST busy flags while the index engine runs longer, a sub-bank compare chunk that needs a macro fault, the index engine's start guard) and one equivalent control mutant; partition: five, listed in earlier records |
 | BIST with all backgrounds on the index pair | 286,720 cycles, not simulated |
-| scan chain order | most hold buffers at both levels sit on scan inputs; reordering the chains along the clock tree would remove most of them |
-| ECO stage | it can only swap threshold voltages; an incremental reroute after repair ripped up every net, so a fix that needs a new cell goes upstream |
-| `make signoff` | written, and each part run on its own in this session; it has not run from a clean checkout in one piece |
+| four-state simulation | Icarus 13 does not compile the RTL's variable part-selects of packed arrays, so the reset check runs on Yosys's elaboration of the RTL and on the top netlist |
 
 The pending list for sign-off is `signoff/pending`.
