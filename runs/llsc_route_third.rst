@@ -123,6 +123,6 @@ but ``lvs``, which fails only ``wells``, as on the second build::
 Every point lies on P1's centre line (126.48 + 113.4 / 2 um), on P1's rows. A probe of the merged
 GDS at y = 324.54 um found one n-well from 138.09 to 228.27 um holding the partition's taps at both
 ends, and P1 passes the same check alone, so the cause is still not found. ``--only drc`` had run
-the deck on 72 of its 500 windows when the session ended and gave no result. The whole top run,
+the deck on 134 of its 500 windows when this record was written and gave no result. The whole top run,
 the BIST, scan and four-state simulations on the new netlists and the IR maps at virus activity
 were not run on this build.

@@ -134,7 +134,7 @@ Python 3 with pytest, and rumur for `make model`.
 | item | state |
 |---|---|
 | one clean `make signoff` | not run in one piece; the partition's layout and the top's third build were made stage by stage in one session, and the top had sign-off by groups only |
-| top whole sign-off run | the third build had `--only timing`, `--only lvs,routing,ir,grid,power,placement,macros` and `--only drc` (the last did not finish: 42 of its 500 windows had run when the session ended) |
+| top whole sign-off run | the third build had `--only timing`, `--only lvs,routing,ir,grid,power,placement,macros` and `--only drc` (the last did not finish: 134 of its 500 windows had run when this commit was made) |
 | partition input slew at the top | 44 partition input pins over the views' limit at SS on the third build (worst 128.3 ps against 28.26 ps at P3's `scan_in[7]`); the buffer step beside each slow pin is in the global-route stage, tried on this build's database only |
 | core-clock skew across the hierarchy | 145.3 ps at SS (89.1 ps at FF) on the third build: level means within 17 ps, but branches moved onto the partition feed missed the roots' trim, and P2's pin sits 32 ps behind P0's; the trim now follows moved branches and runs again after repair, not yet in a build |
 | flat hold | -0.8 ps at SS on one scan input into the sequence table; sign-off hold at the top is +4.3 ps, under the aimed margin because the clock trims came after hold repair |
