@@ -89,9 +89,11 @@ clean clone with an empty HOME on an otherwise idle machine. Side by side,
 from a clean clone of commit 157b65a with this Makefile and an empty HOME,
 they took 21 min 22 s on 7 of the 15 cores while place-and-route runs kept
 the machine busy (load average about 25). The partition's global placement
-(12 minutes) and the mutants (17.5 minutes) took longest there. The parallel
-test has not been timed on an idle machine, so the 20 minutes that CI aims at
-is not yet shown to hold.
+(12 minutes) and the mutants (17.5 minutes) took longest there. From a clean
+clone of commit f02c341 with an empty HOME, `.ci/run` passed in 11 min 49 s on
+10 of the 15 cores, with one other place-and-route job on the machine, within
+the 20 minutes that CI aims at. It has not been timed on a wholly idle
+machine.
 
 | target | what it does |
 |---|---|
@@ -145,7 +147,7 @@ Python 3 with pytest, and rumur for `make model`.
 | hand-off views | `make views-check` reads every view back; on the second build it found four faults, fixed since (the top Liberty's clock insertion, a blockage shape in the notch of the GDS, fill cells in the netlist, the LEF's notch); not yet run on the third build |
 | IR at virus activity | `make ir-maps` ran on the previous partition layout and the second build (all within the shares, no strap added); not yet on the third build, whose M7 and M9 straps changed |
 | BIST, scan and four-state runs | passed on the second build's netlists; not rerun on the third build |
-| CI time | 21 min 22 s on 7 loaded cores; not yet timed on an idle machine against the 20-minute aim |
+| CI time | 11 min 49 s on 10 cores from a clean clone of commit f02c341 (one other job running); not timed on a wholly idle machine |
 | mutant survivors | top: four survivors that the ports cannot show (two partition BIST busy flags while the index engine runs longer, a sub-bank compare chunk that needs a macro fault, the index engine's start guard) and one equivalent control mutant; partition: five, listed in earlier records |
 | BIST with all backgrounds on the index pair | 286,720 cycles, not simulated |
 | four-state simulation | Icarus 13 does not compile the RTL's variable part-selects of packed arrays, so the reset check runs on Yosys's elaboration of the RTL and on the top netlist |
