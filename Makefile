@@ -107,14 +107,22 @@ OWN_CHECKS := vt-share floorplan-final scan-sim-part scan-sim-part-fault scan-si
 
 .PHONY: signoff signoff-part signoff-top own-checks vt-share vt-share-fault floorplan-final
 
+# The partition's sign-off run goes beside the top's flow, and the top's beside the own checks. A failed
+# part lets the rest go on, and the target fails at the end. SIGNOFF_FLAGS=--record records both runs.
+SIGNOFF_FLAGS ?=
+
 signoff:
-	$(MAKE) -k signoff-part signoff-top own-checks
+	status=0; \
+	$(MAKE) -k part-gds part-views part-sources || status=1; \
+	$(MAKE) -k -j 2 signoff-part top-gds top-views || status=1; \
+	$(MAKE) -k -j 2 signoff-top own-checks || status=1; \
+	exit $$status
 
 signoff-part: part-gds part-views part-sources
-	signoff run signoff/llsc_part.toml -j $(THREADS)
+	signoff run signoff/llsc_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds top-views
-	signoff run signoff/llsc.toml -j $(THREADS)
+	signoff run signoff/llsc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-checks: part-final top-final
 	$(MAKE) -k $(FINAL_SIMS) $(OWN_CHECKS)

@@ -49,6 +49,8 @@ estimate_parasitics -placement
 source flow/llsc/clock_procs.tcl
 
 # leaf slew
+split_far_sinks 40.0
+estimate_parasitics -placement
 repair_clock_slew 45.0 33.0
 
 # The tree builder balances the gated branches only coarsely: after it, the registers' arrivals spread from

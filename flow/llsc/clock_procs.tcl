@@ -120,6 +120,58 @@ proc delay_pins {pins cell} {
   incr delays
 }
 
+# Far leaves
+# The builder's clusters can take in a lone register far from the rest: on the third build the ctl_clk
+# reset synchroniser, placed by its port at the die's south edge, hung on a leaf 170 um away and saw
+# 137 ps of clock slew at TT. Register clock pins more than the given distance from their leaf driver
+# get a BUFx4 at their centre, one for each group within that distance of its first pin.
+proc split_far_sinks {distance} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![is_tree_buffer $inst] || ![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    lassign [[$inst findITerm Y] getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [is_tree_buffer [$iterm getInst]] || [is_gate [$iterm getInst]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {[um [expr {abs($x - $dx) + abs($y - $dy)}]] > $distance} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] first fx fy
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {[um [expr {abs($x - $fx) + abs($y - $fy)}]] <= $distance} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set sx 0.0
+      set sy 0.0
+      foreach entry $group {
+        set sx [expr {$sx + [lindex $entry 1]}]
+        set sy [expr {$sy + [lindex $entry 2]}]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+        -load_pins [lmap entry $group {pin_name [lindex $entry 0]}] \
+        -location [list [um [expr {$sx / $n}]] [um [expr {$sy / $n}]]] \
+        -buffer_name clkfar_$split -net_name clknet_far_$split
+      puts [format "far leaf: %d register clock pins of %s moved behind a buffer of their own" $n [$net getName]]
+      incr split
+    }
+  }
+  return $split
+}
+
 # Clock slew
 # Each driver in a clock network is upsized, one size a sweep, until its loads see at most 45 ps at SS
 # with placement parasitics, and a partition's clock pin 33 ps, 80% of its view's 41.6 ps. That leaves

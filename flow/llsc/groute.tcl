@@ -91,6 +91,14 @@ if {[clock_trim $insertion "clock trim after repair"] > 0} {
   detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_trim.rpt -verbose
 }
+# Hold once more after the last trim. The third build repaired hold before its trims and signed off
+# at +4.3 ps against the flow's 25 ps margin.
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 25
+detailed_placement
+check_placement
+global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_hold.rpt -verbose
 write_stage groute
 
 # reports
