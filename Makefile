@@ -103,9 +103,9 @@ FINAL_SIMS := SIM_PART_DB=build/llsc_part/final.odb SIM_TOP_DB=build/llsc/final.
   XSIM_NETLIST=build/sims/netlist/llsc.v
 OWN_CHECKS := vt-share floorplan-final scan-sim-part scan-sim-part-fault scan-sim-top xsim-top bist-sim-part bist-sim-part-fault \
   bist-sim-top bist-sim-top-fault vt-share-fault hier-timing hier-skew hier-ir hier-fault ir-maps ir-maps-fault \
-  views-check views-check-fault
+  views-check views-check-fault wells-check wells-check-fault
 
-.PHONY: signoff signoff-part signoff-top own-checks vt-share vt-share-fault floorplan-final
+.PHONY: signoff signoff-part signoff-top own-checks vt-share vt-share-fault floorplan-final wells-check wells-check-fault
 
 # The partition's sign-off run goes beside the top's flow, and the top's beside the own checks. A failed
 # part lets the rest go on, and the target fails at the end. SIGNOFF_FLAGS=--record records both runs.
@@ -141,3 +141,19 @@ floorplan-final:
 	@test -f build/llsc_part/final.odb -a -f build/llsc/final.odb || { echo "FAIL floorplan-final: a final database is missing"; exit 1; }
 	LEVEL=llsc_part DB=build/llsc_part/final.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 	LEVEL=llsc DB=build/llsc/final.odb PART_LEF=$(TOP_PART_VIEWS)/llsc_part.lef $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# n-well taps over the top's whole GDS, partitions included; stands in for sign-off's wells item at the
+# top (signoff/pending). The layouts are no prerequisites, so that the check never starts the flow.
+wells-check:
+	@test -f build/llsc/final.gds -a -f build/llsc_part/final.gds || { echo "FAIL wells-check: a final GDS is missing"; exit 1; }
+	$(PYTHON_EXE) scripts/checks/wells.py --gds build/llsc_part/final.gds --top llsc_part
+	$(PYTHON_EXE) scripts/checks/wells.py --gds build/llsc/final.gds --top llsc
+
+# the partition's GDS with the taps of its left half taken out must fail
+wells-check-fault:
+	@test -f build/llsc_part/final.gds || { echo "FAIL wells-check-fault: build/llsc_part/final.gds is missing"; exit 1; }
+	mkdir -p build/ci
+	$(PYTHON_EXE) tests/cases/wells_bad.py build/llsc_part/final.gds build/ci/wells_bad.gds
+	! $(PYTHON_EXE) scripts/checks/wells.py --gds build/ci/wells_bad.gds --top llsc_part > build/ci/wells_bad.log 2>&1
+	grep -q "FAIL wells: [0-9]* n-wells reach no tap" build/ci/wells_bad.log
+	@echo "wells check fails on the partition without its left taps, as it must"
