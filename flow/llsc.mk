@@ -23,7 +23,7 @@ TOP_PLACE_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/place.tcl)
 TOP_CLOCK_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/clock_procs.tcl flow/llsc/clock.tcl)
 TOP_GROUTE_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/clock_procs.tcl flow/llsc/groute.tcl)
 TOP_ROUTE_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/droute.tcl)
-TOP_ECO_HASH := $(call part_hash,$(TOP_COMMON) flow/lib/eco.tcl flow/llsc/eco.tcl)
+TOP_ECO_HASH := $(call part_hash,$(TOP_COMMON) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/llsc/eco.tcl)
 TOP_FINAL_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/final.tcl)
 TOP_GDS_HASH := $(call part_hash,flow/lib/stream.py flow/llsc.mk $(PART_BUILD)/final.gds)
 TOP_VIEWS_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/views.tcl)
@@ -75,6 +75,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/route.hash
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.hash
 	ECO_STEP=find $(TOP_OPENROAD) flow/llsc/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || (tail -20 $(TOP_BUILD)/eco.log; exit 1)
 	ECO_STEP=apply $(TOP_OPENROAD) flow/llsc/eco.tcl > $(TOP_BUILD)/eco_apply.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_apply.log; exit 1)
+	ECO_STEP=cells $(TOP_OPENROAD) flow/llsc/eco.tcl > $(TOP_BUILD)/eco_cells.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_cells.log; exit 1)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.hash
 	$(TOP_OPENROAD) flow/llsc/final.tcl > $(TOP_BUILD)/final.log 2>&1 || (tail -20 $(TOP_BUILD)/final.log; exit 1)
