@@ -281,7 +281,9 @@ unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # repair and legalisation
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 25
+# Most hold misses here are scan inputs between neighbouring leaves. The fourth build needed 6,617
+# hold buffers, over the default cap of a fifth of the instances (RSZ-0060).
+repair_timing -hold -hold_margin 25 -max_buffer_percent 35
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement

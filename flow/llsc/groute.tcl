@@ -80,7 +80,7 @@ report_checks -path_delay max -scenes ss -group_path_count 10 > $reports/groute_
 # design is routed again from the start instead.
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 25 -max_buffer_percent 35
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_repair.rpt -verbose
@@ -95,7 +95,7 @@ if {[clock_trim $insertion "clock trim after repair"] > 0} {
 # at +4.3 ps against the flow's 25 ps margin.
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 25 -max_buffer_percent 35
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_hold.rpt -verbose
