@@ -334,3 +334,27 @@ build's reports in the same way, and each fixes a case that failed there.
      - Testbench ``both_reset`` (four trials, either reset leading by up to
        7 cycles, both values of ``ALL``) and the reference model's tests from
        random states.
+   * - C5
+     - The tree builder's leaf clusters can take in a register far from the
+       rest. On the third top build the ``ctl_clk`` reset synchroniser,
+       placed by its port at the die's south edge, hung on a leaf 170 um
+       away, and its two clock pins saw 137.5 ps of slew at TT against the
+       60 ps that sign-off allows.
+     - serious
+     - Every register clock pin more than 40 um from its leaf driver gets a
+       BUFx4 of its own at its group's centre before the tree's slew repair
+       (specification, Clock distribution).
+     - Sign-off ``clocks`` at the top on the release build.
+   * - C6
+     - The top's hold repair ran before the clock trims at global route,
+       which moved the partition pins and the register roots by up to
+       30 ps, and the third build signed off hold at +4.3 ps against the
+       flow's 25 ps margin. Partition inputs that repair left slow reached
+       the partitions at up to 128 ps against 28.26 ps.
+     - serious
+     - Hold is repaired again after the last trim, a BUFx4 goes beside
+       every partition input over 70% of its limit, and the routed
+       database gets a cell ECO (slew, setup and hold repair with a route of
+       the changed nets alone) before fill.
+     - Sign-off ``timing`` and ``electrical`` at the top, and flat timing
+       (``make hier-timing``), on the release build.

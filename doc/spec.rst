@@ -348,8 +348,10 @@ larger of the two levels' own spreads (the partition's 63 ps, the top's about
 69 ps with the index macros), well within the 100 ps limit.
 
 Inside the top, each clock gate is sized for its fanout and drives a tree of
-its own. Leaf clusters hold at most 12 registers within 30 um, and every
-driver in the clock network is upsized until its loads see at most 45 ps at
+its own. Leaf clusters hold at most 12 registers within 30 um. A register
+that the builder still hangs more than 40 um from its leaf driver, such as
+the reset synchronisers by their ports, gets a buffer of its own beside it.
+Every driver in the clock network is upsized until its loads see at most 45 ps at
 SS with placement parasitics, which leaves room for routing under the 60 ps
 that sign-off allows at TT. Every gated branch and every group of ungated
 registers on one net is then delayed to within 9 ps of the 90th percentile
@@ -392,8 +394,10 @@ buffer of the top's repair could reach with margin (the resizer's best was
      - 19.91
      - 21.09
 
-The top's repair then buffers every long feed close to the pin, and sign-off
-holds the top to these limits like any other.
+At global route every partition input over 70% of its limit gets a BUFx4 of
+its own just outside the pin-access band, the top's repair buffers the
+remaining long feeds, and sign-off holds the top to these limits like any
+other.
 
 Floorplan
 ---------
