@@ -57,11 +57,14 @@ switch $mode {
 # port electrical
 # Sign-off times the inputs from a BUFx4, as the specification has it. The flow builds the partition
 # for a small inverter at each data input that itself sees 60 ps, about 28 ps at the pin at SS, what
-# a buffer beside the pin gives on the top's side; the views hold the top's flow to that slew.
+# a buffer beside the pin gives on the top's side; the views hold the top's flow to that slew. Hold
+# is repaired against the BUFx4's faster edge: repaired against the inverter, a rebuilt layout missed
+# hold at sign-off by 1.5 ps on scan_in[7].
 if {$mode eq "flow"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-  set_driving_cell -lib_cell INVx1_ASAP7_75t_L -pin Y -input_transition_rise 60 -input_transition_fall 60 \
+  set_driving_cell -max -lib_cell INVx1_ASAP7_75t_L -pin Y -input_transition_rise 60 -input_transition_fall 60 \
     [all_inputs -no_clocks]
+  set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 } elseif {$mode ne "views"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
