@@ -42,9 +42,20 @@ switch $::env(ECO_STEP) {
     write_stage eco_swaps
   }
   cells {
+    # The swaps leave every wire as it was, so the routed SPEF still holds. Extracting here would drop
+    # the router's patches from the database before the ECO's route, which then read 1,027,216 markers
+    # in its first pass and stopped on a broken ctl_clk net.
     read_db $build/eco_swaps.odb
     kit_settings
-    extracted_timing $build/eco_swaps.spef
+    set ::clock_tree_built 1
+    read_sdc sdc/llsc/flow.sdc
+    set_propagated_clock [all_clocks]
+    foreach corner {ss ff} {
+      read_spef -corner $corner $build/route.spef
+    }
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
     report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
 
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -72,7 +83,7 @@ switch $::env(ECO_STEP) {
     }
     write_stage eco
 
-    # timing after, from the wires extracted again
+    # timing after, from the wires extracted again once the database is written
     extracted_timing $build/eco.spef
     report_checks -path_delay max -scenes ss -group_path_count 10 > $reports/eco_setup.txt
     report_checks -path_delay min -scenes ff -group_path_count 10 > $reports/eco_hold.txt
