@@ -37,15 +37,15 @@ llsc_part,bench_toggle_update_bits,384
 llsc_part,bench_toggle_value_bits,384
 llsc_part,bench_workload_end_ns,13972
 llsc_part,bench_workload_start_ns,10331
-llsc_part,cell_area_um2,5171.29
+llsc_part,cell_area_um2,5251.23
 llsc_part,core_area_um2,18020.9
 llsc_part,die_area_um2,18615.7
 llsc_part,excepted_endpoints,0
 llsc_part,exceptions,4
-llsc_part,hold_slack_ns,0.010071
+llsc_part,hold_slack_ns,0.000297
 llsc_part,period_ns,0.889
-llsc_part,power_mw,69.3302
-llsc_part,setup_slack_ns,0.011332
+llsc_part,power_mw,69.2291
+llsc_part,setup_slack_ns,0.01828
 llsc_part,synth_cells,30530
 llsc_part,timed_endpoints,32785
-llsc_part,wire_length_um,236461
+llsc_part,wire_length_um,241371
