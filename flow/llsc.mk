@@ -75,7 +75,8 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/route.hash
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.hash
 	ECO_STEP=find $(TOP_OPENROAD) flow/llsc/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || (tail -20 $(TOP_BUILD)/eco.log; exit 1)
 	ECO_STEP=apply $(TOP_OPENROAD) flow/llsc/eco.tcl > $(TOP_BUILD)/eco_apply.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_apply.log; exit 1)
-	ECO_STEP=cells $(TOP_OPENROAD) flow/llsc/eco.tcl > $(TOP_BUILD)/eco_cells.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_cells.log; exit 1)
+	ECO_STEP=cells ECO_ROUND=1 $(TOP_OPENROAD) flow/llsc/eco.tcl > $(TOP_BUILD)/eco_cells.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_cells.log; exit 1)
+	ECO_STEP=cells ECO_ROUND=2 $(TOP_OPENROAD) flow/llsc/eco.tcl > $(TOP_BUILD)/eco_cells2.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_cells2.log; exit 1)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.hash
 	$(TOP_OPENROAD) flow/llsc/final.tcl > $(TOP_BUILD)/final.log 2>&1 || (tail -20 $(TOP_BUILD)/final.log; exit 1)
