@@ -290,7 +290,8 @@ build's reports in the same way, and each fixes a case that failed there.
      - A pin-access band 2 um deep along every partition's pin edge carries
        no M5 or M6 strap. Its minimum depth, 0.24 um, follows from the pin
        pitch and the M4 and M5 spacing rules (specification, Floorplan).
-     - Third top build: router markers after detailed route, and sign-off
+     - Router markers after detailed route on the third and fourth top
+       builds (``llsc_route_third``, ``llsc_route_fourth``), and sign-off
        ``routing`` and ``drc``.
    * - C2
      - Each partition pin is brought to the top registers' mean less the
@@ -305,7 +306,7 @@ build's reports in the same way, and each fixes a case that failed there.
        follow at their root, and the balance is made again with global-route
        parasitics (specification, Clock distribution).
      - Flat skew check across the hierarchy at SS and FF (``make hier-skew``)
-       on the third top build.
+       on the third and fourth top builds (145.3 ps and 90.0 ps at SS).
    * - C3
      - The top's long wire reaches P3's scan inputs with a slew of a few
        hundred ps, while the partition's view gives one setup value taken at a
@@ -344,7 +345,8 @@ build's reports in the same way, and each fixes a case that failed there.
      - Every register clock pin more than 40 um from its leaf driver gets a
        BUFx4 of its own at its group's centre before the tree's slew repair
        (specification, Clock distribution).
-     - Sign-off ``clocks`` at the top on the release build.
+     - Sign-off ``clocks`` at the top on the fourth build and its second
+       ECO round (``llsc_route_fourth``).
    * - C6
      - The top's hold repair ran before the clock trims at global route,
        which moved the partition pins and the register roots by up to
@@ -356,5 +358,5 @@ build's reports in the same way, and each fixes a case that failed there.
        every partition input over 70% of its limit, and the routed
        database gets a cell ECO (slew, setup and hold repair with a route of
        the changed nets alone) before fill.
-     - Sign-off ``timing`` and ``electrical`` at the top, and flat timing
-       (``make hier-timing``), on the release build.
+     - Sign-off ``slack`` and ``electrical`` at the top, and flat timing
+       (``make hier-timing``), on the fourth build (``llsc_route_fourth``).

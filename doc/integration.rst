@@ -9,9 +9,17 @@ What the block does at its ports and registers is in the Bocholt-LLSC
 interface specification. These notes give what the chip has to provide
 around it.
 
-Unless a figure names another run, it comes from the second top build (run
-``llsc_route_second``, scripts of commit 9cfbf09) and from the read-back of
-its hand-off views described below. The final build will refresh them.
+Every figure below comes from the fourth top build after its second ECO
+round (record ``llsc_route_fourth``, scripts of commit 2d07206), built on
+the views of the third partition layout (record ``llsc_part_third``), unless
+it names another run. Where a figure reads not yet measured, its check had
+not reported on that build when these notes were written. Rules and sizes
+that follow from the scripts and the specification are given without a run.
+
+The third partition layout passes its whole ``signoff run`` (SIGNOFF PASS,
+28 checks). The top's whole run on the fourth build is in the README with
+its verdict; the block is not signed off. The first clean ``make signoff``
+(record ``llsc_release_first``) stopped before the top's sign-off.
 
 Hand-off views
 --------------
@@ -29,33 +37,56 @@ expects the check to fail on each.
    * - view
      - file
      - read back with
-     - read-back of the second build
+     - fourth build
    * - abstract
      - ``llsc.lef``, ``llsc_part.lef``
      - OpenROAD: one macro of class BLOCK each, its size, every pin drawn,
        VDD and VSS
-     - passes, 479.904 x 354.780 um with 336 signal pins and 113.400 x
+     - passes: 479.904 x 354.780 um with 336 signal pins, 113.400 x
        164.160 um with 142
    * - Liberty, SS, TT and FF
      - ``llsc_CORNER.lib``, ``llsc_part_CORNER.lib``
      - OpenROAD against the abstract's pins, then OpenSTA with the top's
        Liberty in a wrapper, one corner a session
-     - Pins agree at every corner. The top's views fail on the ``clk``
-       insertion (see Clocks)
+     - passes at SS, TT and FF (the views' own clock insertion below)
    * - netlist, SPEF, SDC for ``func``, ``shift`` and ``mbist``
      - ``llsc.v``, ``llsc.spef``, ``llsc_MODE.sdc``
      - OpenSTA with the kit's cells, the index macro's Liberty and the
        partition's Liberty, one mode and corner a session
-     - passes in all nine sessions, every loaded net annotated
+     - passes in all nine sessions, every loaded driver annotated; setup
+       +33.3 ps and hold +20.5 ps in ``func`` at SS
    * - GDS
      - ``llsc.gds``, the partition's ``final.gds``
      - KLayout: top cell, size against the abstract, four partitions, empty
        notch
-     - fails on one shape in the notch (see Outline)
+     - passes: four partitions, notch of 240.024 x 177.390 um empty
 
-The netlist keeps the fill and tap cells (1,224,955 instances), which have no
-Liberty view and no connection, so an STA tool makes them black boxes with a
-warning for each cell type. Any other cell without a Liberty view fails the read-back.
+The netlist leaves out every cell without a signal pin (the fill and tap
+cells), since such a cell has no timing. An STA tool must then find a
+Liberty view for every cell of it, and any cell without one fails the
+read-back.
+
+The partition's abstract is 113.4 x 164.16 um with 142 signal pins, all on
+M5, and its supply pins are its M6 straps, 60 for each net. Its Liberty
+views carry a ``max_transition`` on every input pin, measured on the final
+partition layout, and the top's own layout is held to it at each partition
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - data inputs (ps)
+     - ``clk`` (ps)
+   * - SS
+     - 28.26
+     - 39.17
+   * - TT
+     - 23.06
+     - 27.77
+   * - FF
+     - 19.91
+     - 21.09
 
 Outline and notch
 -----------------
@@ -77,29 +108,29 @@ The views show the notch differently, because OpenROAD's die is a rectangle.
      - a placement blockage and a routing blockage on M1 to M9 and Pad over
        the notch
    * - LEF
-     - ``SIZE`` is the full rectangle. The ``OBS`` of each of its 16 layers
-       is two rectangles that cover the L and leave the notch free, and the
-       VDD and VSS pins on M9 stop at y = 176.39 um east of the notch's west
-       edge
+     - ``SIZE`` is the full rectangle. The view script cuts every
+       obstruction that the abstract writer draws over the whole rectangle
+       back to two rectangles that cover the L and leave the notch free.
+       The VDD and VSS pins on M9 east of the notch's west edge stop at
+       y = 176.39 um
    * - GDS
-     - no mask shape in the notch. The die area is one rectangle on 235/0
-       over the whole block, and the DEF's placement blockage is streamed as
-       one rectangle on 31/0 over the notch
+     - no mask shape in the notch, since placement blockages are not
+       streamed
 
-The view script cuts the obstructions that ``write_abstract_lef`` draws over
-the whole rectangle back to the L. A chip flow that reads ``SIZE`` alone as
-the block's outline must still be given the notch. The stray rectangle on
-31/0 in the GDS is not a kit layer. It fails the GDS read-back and must be
-dropped from the stream before hand-off.
+A chip flow that reads ``SIZE`` alone as the block's outline must still be
+given the notch.
 
 Pins
 ----
 
 Every signal pin is 0.4 um deep on the block's edge. Positions are pin
-centres in the block's coordinates, taken from the DEF of the second build.
-Within a group the pins keep the order of the floorplan script, for example
-``tick_tvalid``, ``tick_tready``, then ``tick_tdata[0]`` to ``tick_tdata[63]``
-from south to north. The LEF and DEF give every pin's exact place.
+centres in the block's coordinates, taken from the floorplan's DEF (the
+same on the third and fourth builds and the clean run), where the pins are
+placed and then fixed. Within a group
+the pins keep the order of the floorplan script, for example
+``tick_tvalid``, ``tick_tready``, then ``tick_tdata[0]`` to
+``tick_tdata[63]`` from south to north. The LEF and DEF give every pin's
+exact place.
 
 .. list-table::
    :header-rows: 1
@@ -148,18 +179,46 @@ from south to north. The LEF and DEF give every pin's exact place.
      - x 241.893 to 260.613
      - 0.288
 
-The reprice pins lie inside the block's rectangle, on the notch's south inner
-edge at the west end of the strip under the notch, since P1 runs up to the
-notch's west inner edge. They are drawn as M3 boxes from y = 176.99 to
-177.39 um and face the quote engine.
+That is 336 signal pins. The reprice pins lie inside the block's rectangle,
+on the notch's south inner edge at the west end of the strip under the
+notch, since P1 runs up to the notch's west inner edge. They are drawn as M3
+boxes from y = 176.99 to 177.39 um and face the quote engine.
 
 Power
 -----
 
-M8 and M9 carry only power. The block's supply pins are its M9 straps, which
-run north and south over the whole L and stop below the notch. In the second
-build they are 6 um wide on a 14 um pitch for each net, VDD and VSS
-interleaved, 35 straps of VDD and 34 of VSS.
+The block's supply pins are its M9 straps. The block routes signals up to
+M7, and M8 and M9 carry only its power grid. The grid above the partitions'
+own M6 is as follows, counted on the fourth build's floorplan DEF, where
+the grid is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch for each net (um)
+     - straps
+   * - M7
+     - north and south
+     - 0.544
+     - 2.7
+     - 177 VDD, 177 VSS
+   * - M8
+     - east and west
+     - 2.0
+     - 6.0
+     - 59 VDD, 59 VSS
+   * - M9
+     - north and south
+     - 2.0
+     - 6.0
+     - 79 VDD (x = 5.08 + 6k um), 80 VSS (x = 2.08 + 6k um)
+
+On M9, VDD and VSS alternate 3 um apart with 1 um between them. The 39 VDD
+and 40 VSS straps west of the notch run from y = 1.071 to 353.709 um, and
+the 40 of each net beneath the notch stop at y = 176.39 um.
 
 Bumps stand on a 50 um pitch and alternate VDD and VSS in both directions,
 over the L and never over the notch, whose bumps belong to the neighbour.
@@ -183,9 +242,10 @@ The bumps are not drawn in the GDS, so the table below is the bump plan.
    * - count
      - 28 VDD and 27 VSS
 
-Each pad feeds the M9 straps of its net under it. Sign-off takes these feed
-points as the supply (``signoff/llsc.sources.toml``, written by the grid
-script).
+Each pad feeds the M9 straps of its net under it at points 3.25 um apart,
+365 points on VDD and 360 on VSS on the fourth build. Sign-off takes these
+feed points as the supply (``signoff/llsc.sources.toml``, written by the
+grid script).
 
 The specification's static IR limit is 3% per rail from bump to cell pin at
 1.25 times power-virus power, which is 2.4% at the virus's own power. The
@@ -200,45 +260,59 @@ may use the margin.
    :header-rows: 1
 
    * - level
-     - share at virus power
+     - share
      - VDD
      - VSS
-     - run
+     - activity and check
    * - top, bumps as sources
      - 1.9%
-     - 0.97%
-     - 1.15%
-     - ``llsc_signoff`` (first build)
+     - not yet measured
+     - not yet measured
+     - whole testbench ``workload`` run, sign-off ``ir``
    * - partition
      - 0.5%
-     - 0.23%
-     - 0.25%
-     - ``llsc_part_signoff_rebuilt``
+     - 0.245%
+     - 0.257%
+     - whole testbench ``workload`` run, sign-off ``ir``
    * - summed over the levels
      - 2.4%
-     - 1.21%
-     - 1.40%
-     - ``llsc_hier`` (first build)
+     - not yet measured
+     - not yet measured
+     - the two sign-off ``ir`` results added by rail, ``make hier-ir``
+   * - top, bumps as sources
+     - 1.9%
+     - not yet measured
+     - not yet measured
+     - power virus (the run's rate window traced on the final netlists),
+       ``make ir-maps``
+   * - partition
+     - 0.5%
+     - not yet measured
+     - not yet measured
+     - power virus, ``make ir-maps``
+
+The partition's worst drops sit at its accumulator macros (1.72 mV on VDD
+at sub-bank 1, 1.8 mV on VSS at sub-bank 3).
 
 Clocks
 ------
 
 ``clk`` (889 ps) and ``ctl_clk`` (1,778 ps) are separate pins, 1.008 um apart
-on the south edge. ``ctl_clk`` is divided from the core clock outside the
-block, and its rising edges must coincide with every second ``clk`` rising
-edge. The top's constraints allow the two pins to arrive up to 30 ps apart,
-early or late. That skew is added to the uncertainty of every path between
-the clocks (57 ps for setup and 38 ps for hold, against 27 ps and 8 ps within
-a clock), so a larger skew at the pins is not covered by the block's
-sign-off.
+on the south edge at the hub's southeast corner. ``ctl_clk`` is divided from
+the core clock outside the block, and its rising edges must coincide with
+every second ``clk`` rising edge. The top's constraints allow the two pins
+to arrive up to 30 ps apart, early or late. That skew is added to the
+uncertainty of every path between the clocks (57 ps for setup and 38 ps for
+hold, against 27 ps and 8 ps within a clock), so a larger skew at the pins
+is not covered by the block's sign-off.
 
-The block's clock trees start at the pins. The table gives the insertion
-delay at each corner, measured with OpenSTA on the second build's netlist and
-SPEF with the ``func`` constraints of its views and the partition's Liberty
-view, in the sessions of ``make views-check``. The earliest
-``clk`` sinks are the index macros, which are clocked about 30 ps ahead of
-the flops, and the latest are P3's flops, whose figure is the arrival at
-P3's clock pin plus the partition's own insertion from its Liberty view.
+The block's clock trees start at the pins. The top's Liberty views give the
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+each clock pin. For ``clk`` the view script sets both from every sink, with
+each partition's registers at the arrival at its clock pin plus the
+partition's own insertion from its views. The index macros are clocked
+about 30 ps ahead of the flops by design, since their inputs need 50 ps of
+hold.
 
 .. list-table::
    :header-rows: 1
@@ -246,46 +320,42 @@ P3's clock pin plus the partition's own insertion from its Liberty view.
    * - corner
      - ``clk`` earliest
      - ``clk`` latest
-     - of which inside P3
+     - inside a partition
      - ``ctl_clk`` earliest
      - ``ctl_clk`` latest
    * - SS
-     - 388.9 ps
-     - 555.2 ps
-     - 300.2 ps
-     - 408.0 ps
-     - 540.3 ps
+     - 501.2 ps
+     - 599.1 ps
+     - 289.6 to 345.2 ps
+     - 548.9 ps
+     - 592.1 ps
    * - TT
-     - 289.9 ps
-     - 421.9 ps
-     - 224.2 ps
-     - 312.6 ps
-     - 410.9 ps
+     - 382.9 ps
+     - 459.6 ps
+     - 209.5 to 254.3 ps
+     - 418.3 ps
+     - 451.3 ps
    * - FF
-     - 233.9 ps
-     - 346.8 ps
-     - 180.8 ps
-     - 256.2 ps
-     - 336.1 ps
+     - 161.7 ps
+     - 377.3 ps
+     - 163.3 to 204.8 ps
+     - 340.8 ps
+     - 369.5 ps
 
-The flat run of the same build, with each partition's own netlist and SPEF,
-puts the top's registers at 439 to 508 ps and the partitions' flops at 480 to
-577 ps at SS (``llsc_route_second``).
-
-The top's Liberty views give a ``clk`` insertion that cannot be used. At SS
-its ``min_clock_tree_path`` is 377.6 ps and its ``max_clock_tree_path``
-215.6 ps, below the minimum and far short of the partitions' flops at up to
-555.2 ps. The figures above stand until the views are written again and pass
-the read-back. The ``ctl_clk`` insertion of the views (424.4 to 509.1 ps at
-SS) is in order.
+The partition's figures are its views' insertion over its 5,003 clock sinks
+(mean 323.7 ps at SS, 237.7 ps at TT and 188.5 ps at FF). The figures are
+the views' rising-edge values. At FF the earliest ``clk`` sink of the top's
+view lies well below the others; the flat check puts the whole design's clk
+arrivals within 58.8 ps at FF and 90.0 ps at SS (``make hier-skew`` on this
+build).
 
 Resets
 ------
 
 Both resets are asynchronous at the pins and active low. Each enters a
 two-flop synchroniser in its own domain and then acts synchronously. The
-paths from the pins are bounded to one core period (889 ps) and carry no
-hold check.
+paths from the pins are bounded to one core period (889 ps in ``func`` and
+``mbist``, 10 ns in ``shift``) and carry no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +390,8 @@ software reloads ``value`` and ``published`` of every target and
 resynchronises the quote engine before it sets ``RUN`` again. A control reset
 alone stops new ticks, but the core finishes what it holds. In scan
 (``test_mode`` = 1) the synchronisers are bypassed and the tester drives both
-resets directly.
+resets directly. The interface specification's Resets section gives what
+each reset clears and keeps.
 
 Port budgets
 ------------
@@ -358,7 +429,7 @@ every output with a 5 fF load. Minimum delays are 0 everywhere.
    * - ``rst_n``, ``ctl_rst_n``
      - none
      - at most 889 from the pin, no hold check
-     - as ``func``
+     - at most 10,000 from the pin, no hold check
    * - ``scan_en``, ``test_mode``
      - none
      - held at 0
@@ -381,8 +452,8 @@ here, with its reason.
    * - constraint
      - level, modes
      - reason
-   * - ``set_max_delay 889 -ignore_clock_latency`` from ``rst_n``,
-       ``ctl_rst_n``
+   * - ``set_max_delay`` of one core period ``-ignore_clock_latency`` from
+       ``rst_n``, ``ctl_rst_n``
      - top, every mode
      - the pins are asynchronous and enter two-flop synchronisers, so one
        core period from the pin is enough
@@ -405,16 +476,16 @@ here, with its reason.
        top
      - both levels, ``shift``
      - scan shift, with the reset synchronisers bypassed
-   * - no ``set_driving_cell``, and ``scan_en`` left free at the partition
-     - both levels, the session that writes the Liberty views
-     - ``write_timing_model`` counts a driving cell into every arc, and the
-       top times the partition's ``scan_en`` in each of its own modes
    * - ``set_case_analysis 0`` on the QN of the BIST select flops
      - top ``mbist`` (``idx_bist_sel``), partition ``mbist``
        (``bist_sel``)
      - during BIST the select flops hold 1, so the macros see only the
        engine's inputs. In ``func`` they are left free, so the switch into
        and out of BIST is timed at speed
+   * - no ``set_driving_cell``, and ``scan_en`` left free at the partition
+     - both levels, the session that writes the Liberty views
+     - ``write_timing_model`` counts a driving cell into every arc, and the
+       top times the partition's ``scan_en`` in each of its own modes
    * - ``set_false_path -setup`` from ``scan_en``
      - both levels, flow mode only, not handed off
      - placement and repair leave the scan enable free so that shift paths
@@ -425,9 +496,9 @@ Scan and memory BIST
 
 The block has 40 scan chains, all shifted on ``clk`` with ``scan_en`` = 1
 and ``test_mode`` = 1 at 10 ns. ``ctl_clk`` must run at the same 10 ns,
-since chains pass from ``ctl_clk`` flops to ``clk`` flops through lockup
-latches. Sign-off times shift as its own mode. No capture mode is timed of
-its own.
+since the top's chain 0 passes from ``ctl_clk`` flops to ``clk`` flops
+through a lockup latch. Sign-off times shift as its own mode. No capture
+mode is timed of its own.
 
 .. list-table::
    :header-rows: 1
@@ -437,21 +508,23 @@ its own.
      - flops a chain
    * - 7 to 0
      - the top's eight chains
-     - 808 to 809
+     - 808 to 809 (808 on chains 0 and 4)
    * - 8p+15 to 8p+8
      - partition p's eight chains
-     - 623 to 624
+     - 623 to 624 (624 on chains 0 to 2)
 
 Every flop is an ASAP7 SDFH, which has only an inverted output, so each
-stage inverts the shifted data and the tester's expected values must
-allow for the chain's length. The chain counts come from the scan shift
-simulation of all 40 chains on the final netlists of the first build
-(``llsc_hier``).
+stage inverts the shifted data and a chain of odd length returns its input
+inverted. The chain lengths are those that the scan stitching wrote for each level.
+The scan shift simulation of all 40 chains passes on the fourth build's and
+the third partition layout's final netlists (26,418 flops).
 
 Memory BIST is reached over AXI4-Lite only. A write of ``BIST_CTRL.START``
 runs March C- on all 26 macros at once, and ``BIST_STATUS`` and
 ``BIST_FAIL`` give the result (see the interface specification's memory BIST
-section). The ``mbist`` mode times it at the core clock.
+section). The ``mbist`` mode times it at the core clock. The cycle counts
+below are those of the interface specification. The netlist simulations of
+the fourth build are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -461,9 +534,9 @@ section). The ``mbist`` mode times it at the core clock.
      - ``ALL`` = 1 (every background)
    * - a partition's six macros
      - 5,120 cycles
-     - 40,960 cycles, 40,967 in the netlist simulation (``llsc_hier``)
+     - 40,960 cycles
    * - the two index macros
-     - 40,960 cycles, 40,984 in the netlist simulation (``llsc_hier``)
+     - 40,960 cycles
      - 286,720 cycles, not simulated
 
 Estimates
@@ -480,6 +553,7 @@ abstract LEF only. The following rest on them and are estimates:
 * the hold margin at the macros' inputs, and the 30 ps by which the index
   macros are clocked ahead of the flops,
 * every IR and power figure, which takes the macros' power at one access per
-  cycle from the specification's estimates,
+  cycle from the specification's estimates (5 mW for an index macro, 4 mW
+  for an edge macro and 6 mW for an accumulator macro),
 * the GDS, in which the three macro cells are empty. The chip flow must merge
   the real macro layouts, and DRC and LVS inside them have not been run.

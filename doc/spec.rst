@@ -587,7 +587,7 @@ centred on the die (x = 14.95 + 50k), and seven rows at y = 18.39 + 50k, so
 that one row stands just below the notch and its pads cover the strip. The
 notch's bumps belong to the neighbour, which leaves 28 VDD and 27 VSS bumps.
 Each 16 um pad feeds the M9 straps of its net under it at points 3.25 um
-apart, 170 points on VDD and 165 on VSS. The grid script writes these points
+apart, 365 points on VDD and 360 on VSS. The grid script writes these points
 into the sign-off configuration.
 
 The straps above M6 were sized from early IR runs on the placed top at TT

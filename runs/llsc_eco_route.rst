@@ -76,11 +76,59 @@ own, at P0's and P1's pin edge on M5 (since fixed in the grid by the pin-access
 band); one new marker joined them there. The router spends most of its time
 on its first passes over the whole die, however few nets changed.
 
+In the flow, fourth build
+-------------------------
+
+The stage's first run in the flow (fourth top build, commit 15b756c) read
+1,027,216 markers in the router's first pass and stopped::
+
+    Error: checkConnectivity break, net ctl_clk
+
+The cell step had extracted the parasitics in its own session, and extraction
+drops the router's patches from the database in memory, so the router found
+every net short of its patches. The step now reads the routed SPEF, which
+the threshold swaps leave valid, and extracts only after the database is
+written (commit 53eac97).
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - setup (ps, SS)
+     - hold (ps)
+   * - routed, extracted
+     - -26.6
+     - +9.0
+   * - after 11 threshold swaps
+     - +10.4
+     - +9.0
+   * - after the cell edits, same wires
+     - +5.3
+     - +15.2
+   * - after the route, extracted again (flow)
+     - +27.7
+     - +15.2
+   * - sign-off, worst mode and corner
+     - +27.7
+     - +10.5
+
+The edits were 2 buffers from repair_design on 4 slew misses, 3 upsized
+drivers, 1 resized cell for setup and 3 hold buffers::
+
+    eco route: 19 nets changed (14 wires destroyed here, 0 dropped by the edits, the rest new), 0 nets removed
+    eco route: 13 more nets lose their wires, which cross the 9 placed cells on M1 or M2
+    eco route: markers after each pass: 218, 2, 1, 0
+    eco route: 19 changed and 13 cleared nets routed, 0 other nets rerouted by the router, 31400 wires kept as they were
+    eco route: edits 0.9 min, global route 10.0 s, detailed route 19.1 min in 1 attempts
+
 Not run or not checked
 ----------------------
 
-* The trial ran outside the flow on the second build. The stage in the
-  flow has not yet run on a build that sign-off judged.
+* One partition input (``u_part3/scan_in[3]``) stayed 4 ps over its limit
+  at sign-off after the ECO: repair_design judged it by the flow's
+  extraction with a 10% margin.
+* The ECO does not touch clock nets, so the two clock pins over 60 ps at TT
+  on the fourth build stay.
 * A pin without an access point (DRT-1231) makes the script destroy that net's
   wires and start the router again, up to three attempts; no such stop
   occurred in the trial, so that path is untried.

@@ -295,8 +295,8 @@ if {$step eq "timing"} {
   }
 
   # every block and macro bound to its Liberty
-  # The netlist keeps the fill and tap cells, which have no Liberty and no connection. Any other cell
-  # without a Liberty view is a fault.
+  # The netlist leaves out fill and tap cells; any that remain have no Liberty and are counted apart.
+  # Any other cell without a Liberty view is a fault.
   set unbound [dict create]
   set example [dict create]
   foreach cell [get_cells *] {

@@ -1,0 +1,108 @@
+Fourth top build: far clock leaves, hold after the trims, partition input buffers and the cell ECO
+==================================================================================================
+
+The fourth build ran the top's clock, global-route, route, ECO and final
+stages again from the third build's placement (scripts of commit 53eac97),
+on the third partition layout's views, which passed their whole sign-off run
+(``llsc_part_third``). It carries the fixes that the third build's reports
+called for:
+
+* Far clock leaves. The third build's ``ctl_clk`` reset synchroniser hung on
+  a leaf 170 um away (137.5 ps of clock slew at TT). Every register clock pin
+  more than 40 um from its leaf driver now gets a buffer of its own: 23 such
+  groups on this build.
+* Hold after the trims. Hold is repaired once more after the last clock trim
+  at global route (18 buffers), and the clock stage may use up to 35% of the
+  instances as hold buffers. The first try of this build stopped at the
+  default fifth (RSZ-0060 after 6,617 buffers).
+* Partition input buffers. 91 partition inputs over 70% of their limit got a
+  BUFx4 just outside the pin-access band at global route.
+* Cell ECO. The routed database got 11 threshold swaps, then 2 buffers, 3
+  upsized drivers, 1 resized cell and 3 hold buffers with a route of the 32
+  nets they touched (record ``llsc_eco_route``).
+
+Results
+-------
+
+Sign-off figures come from ``signoff run --only timing`` and the whole run
+on this build; flat figures from ``make hier-timing hier-skew`` with this
+build's netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - third build
+     - fourth build
+   * - global route overflow
+     - 0
+     - 0
+   * - router markers (passes)
+     - 0 (5)
+     - 0 (4), and 0 after the ECO's route
+   * - sign-off setup, worst mode and corner
+     - +30.9 ps
+     - +27.7 ps (``ack_rdata[6]`` from the sequence table's partition field)
+   * - sign-off hold, worst mode and corner
+     - +4.3 ps
+     - +10.5 ps at SS, +12.3 ps at FF (scan input into the sequence table)
+   * - clock pins over 60 ps at TT
+     - 5, worst 137.5 ps (``ctl_clk`` reset synchroniser)
+     - 2, worst 61.7 ps (``u_ctrl.u_table.kind_q[1]``)
+   * - port skew, clk and ctl_clk at SS
+     - 33.0 ps
+     - 34.2 ps and 20.1 ps (limits 44.45 and 88.9 ps)
+   * - partition input pins over the views' slew limit (sign-off)
+     - 46, worst 128.1 ps
+     - 1, ``u_part3/scan_in[3]`` at 32.4 ps against 28.26 ps
+   * - flat setup, hold at SS
+     - +15.3 ps, -0.8 ps
+     - +15.3 ps, +4.8 ps
+   * - clk spread over all 26,310 sinks, SS and FF
+     - 145.3 ps, 89.1 ps
+     - 90.0 ps, 63.5 ps
+   * - partition input pins over the views' limit (flat)
+     - 44 at SS, 13 at FF
+     - 2 at SS (``u_part2/clk`` 39.9 ps against 39.17 ps, ``u_part3/scan_in[3]``
+       32.4 ps), 4 at FF (every ``clk`` pin, 34.4 to 36.1 ps against 21.09 ps)
+   * - wells (own check, ``make wells-check`` on this GDS)
+     - pass
+     - pass, 2,796 n-wells, none without a tap
+   * - SLVT share of the top's cells
+     - 5.8%
+     - 5.9%
+   * - utilization
+     - 51.3%
+     - 51%
+
+The flat run's level means at SS::
+
+    level      sinks    min ps   mean ps    max ps    pin ps insertion
+    top         6298     573.2     617.7     663.2         -         -
+    u_part0     5003     585.6     619.5     641.3     300.9     318.6
+    u_part1     5003     582.0     616.0     637.7     297.4     318.6
+    u_part2     5003     595.2     629.1     650.8     310.0     319.1
+    u_part3     5003     578.2     612.1     633.8     293.4     318.7
+
+Worst setup path at SS (sign-off, ``func``): the sequence table's partition
+field to the control block's read data, 716 ps launch against 598 ps capture
+clock arrival. The clock trim moved the top's register roots late, 590 ps at
+the clock stage to 668 ps after the last trim, and the control block's
+``ack_rdata`` branch stayed behind.
+
+What is still open
+------------------
+
+* Two clock pins are 1.7 ps over at TT. The tree's slew repair works with
+  placement parasitics, and the cell ECO does not touch clock nets.
+* ``u_part3/scan_in[3]`` is 4 ps over its limit. The ECO's repair_design
+  judged that net by the flow's extraction with a 10% margin, which sign-off
+  reads 4 ps slower.
+* Every partition's ``clk`` pin reads 34 to 36 ps at FF in flat timing against
+  the view's 21.09 ps. The slew changes little from SS to FF, so the wire
+  between the top's last feed buffer and the partition's first clock cell
+  sets it. Sign-off, which reads the pin against the view, passes it.
+* Each clock trim at global route left the partition pins later (the latest
+  pin from 318 to 347 ps), and the top's roots followed. The trim converged
+  but took the whole tree about 75 ps later than the clock stage had built it.
+* DRC and the layout checks: see the whole run's record in the runs table.
