@@ -209,3 +209,39 @@ on the typical-only SRAM model are estimates.
      - 0
      - 0 router markers; DRC run unfinished
      - 31,305 placed cells, 51.3%
+   * - `llsc_eco_route <llsc_eco_route.rst>`_, cell ECO with a route of the changed nets
+     - top
+     - trial on the second build's routed database, then the flow's ECO stage on the fourth build
+     - +23.0 (trial), +27.7 (fourth build)
+     - 0
+     - +7.6 (trial), +15.2 (fourth build, flow)
+     - 0
+     - 0 router markers after the fourth build's ECO routes
+     - 29,020 of 29,252 wires kept (trial), 31,400 of 31,432 (fourth build)
+   * - `llsc_release_first <llsc_release_first.rst>`_, clean ``make signoff``
+     - both
+     - partition signed off (FAIL, hold -1.5 ps); top through global route, stopped in detailed route
+     - -41.0 (top, global route)
+     - -169.2
+     - +20.8 (top), -1.5 (partition)
+     - 0
+     - partition 0 beyond stock; top not run
+     - partition 37,807 placed cells
+   * - `llsc_part_clean <llsc_part_clean.rst>`_, hold against sign-off's input driver
+     - partition
+     - synthesis to GDS from an empty build, two whole sign-off runs, the second SIGNOFF PASS and recorded
+     - +18.3
+     - 0
+     - +0.3
+     - 0
+     - 0 beyond stock, 0 router markers
+     - 37,841 placed cells, 51.3%
+   * - `llsc_route_fourth <llsc_route_fourth.rst>`_, far clock leaves, hold after the trims, two ECO rounds
+     - top
+     - clock stage to GDS and views on the third build's placement; sign-off timing, whole run, flat checks, views, simulations
+     - +27.7
+     - 0
+     - +10.5
+     - 0
+     - 0 router markers; DRC in the whole run
+     - 31,432 signal nets, 51%

@@ -19,61 +19,77 @@ called for:
   BUFx4 just outside the pin-access band at global route.
 * Cell ECO. The routed database got 11 threshold swaps, then 2 buffers, 3
   upsized drivers, 1 resized cell and 3 hold buffers with a route of the 32
-  nets they touched (record ``llsc_eco_route``).
+  nets they touched (record ``llsc_eco_route``). A second ECO round (commit
+  2d07206), run on this build's ECO database, put the 8 registers of a clock
+  driver at its largest size behind a BUFx12 of their own and a buffer on
+  ``u_part3/scan_in[3]``, and routed the 9 nets they touched with no marker
+  (31,425 wires kept).
 
 Results
 -------
 
-Sign-off figures come from ``signoff run --only timing`` and the whole run
-on this build; flat figures from ``make hier-timing hier-skew`` with this
-build's netlist and SPEF.
+The first column of the fourth build is after the first ECO round
+(``signoff run --only timing``), the second after the second round (the
+whole sign-off run, and ``make hier-timing hier-skew`` with this build's
+netlist and SPEF).
 
 .. list-table::
    :header-rows: 1
 
    * -
      - third build
-     - fourth build
-   * - global route overflow
-     - 0
-     - 0
-   * - router markers (passes)
-     - 0 (5)
-     - 0 (4), and 0 after the ECO's route
+     - fourth, first ECO round
+     - fourth, second ECO round
+   * - router markers
+     - 0 (5 passes)
+     - 0 (4 passes), 0 after the ECO's route
+     - 0 after the ECO's route
    * - sign-off setup, worst mode and corner
      - +30.9 ps
-     - +27.7 ps (``ack_rdata[6]`` from the sequence table's partition field)
+     - +27.7 ps
+     - +33.3 ps
    * - sign-off hold, worst mode and corner
      - +4.3 ps
-     - +10.5 ps at SS, +12.3 ps at FF (scan input into the sequence table)
+     - +10.5 ps
+     - +11.9 ps at SS, +12.2 ps at FF
    * - clock pins over 60 ps at TT
      - 5, worst 137.5 ps (``ctl_clk`` reset synchroniser)
      - 2, worst 61.7 ps (``u_ctrl.u_table.kind_q[1]``)
-   * - port skew, clk and ctl_clk at SS
+     - none
+   * - port skew, clk at SS
      - 33.0 ps
-     - 34.2 ps and 20.1 ps (limits 44.45 and 88.9 ps)
+     - 34.2 ps (limit 44.45 ps)
+     - within its limit (sign-off ``clocks`` passes)
    * - partition input pins over the views' slew limit (sign-off)
      - 46, worst 128.1 ps
      - 1, ``u_part3/scan_in[3]`` at 32.4 ps against 28.26 ps
+     - none
    * - flat setup, hold at SS
      - +15.3 ps, -0.8 ps
      - +15.3 ps, +4.8 ps
+     - +15.3 ps, +9.7 ps (+10.2 ps at FF)
    * - clk spread over all 26,310 sinks, SS and FF
      - 145.3 ps, 89.1 ps
      - 90.0 ps, 63.5 ps
+     - 90.0 ps, 58.8 ps
    * - partition input pins over the views' limit (flat)
      - 44 at SS, 13 at FF
-     - 2 at SS (``u_part2/clk`` 39.9 ps against 39.17 ps, ``u_part3/scan_in[3]``
-       32.4 ps), 4 at FF (every ``clk`` pin, 34.4 to 36.1 ps against 21.09 ps)
-   * - wells (own check, ``make wells-check`` on this GDS)
+     - 2 at SS, 4 at FF
+     - 1 at SS (``u_part2/clk`` 39.9 ps against 39.17 ps), 4 at FF (every
+       ``clk`` pin, 34.4 to 36.1 ps against 21.09 ps)
+   * - wells (own check on the GDS)
+     - pass
      - pass
      - pass, 2,796 n-wells, none without a tap
-   * - SLVT share of the top's cells
-     - 5.8%
-     - 5.9%
-   * - utilization
-     - 51.3%
-     - 51%
+   * - hand-off views read back (``make views-check``)
+     - not run
+     - not run
+     - pass, every view
+   * - netlist simulations
+     - not run
+     - not run
+     - scan shift of 40 chains, BIST 40,967 and 40,984 cycles, four-state
+       reset run: pass
 
 The flat run's level means at SS::
 
@@ -84,20 +100,28 @@ The flat run's level means at SS::
     u_part2     5003     595.2     629.1     650.8     310.0     319.1
     u_part3     5003     578.2     612.1     633.8     293.4     318.7
 
-Worst setup path at SS (sign-off, ``func``): the sequence table's partition
-field to the control block's read data, 716 ps launch against 598 ps capture
-clock arrival. The clock trim moved the top's register roots late, 590 ps at
-the clock stage to 668 ps after the last trim, and the control block's
-``ack_rdata`` branch stayed behind.
+Worst paths of the whole run, ``func`` (``shift`` and ``mbist`` alike)::
+
+    setup SS  +33.3 ps  u_datapath.issue_tag[3]$_SDFF_PP0_ (clk) -> u_ctrl.request_wdata[0]$_DFF_P_ (ctl_clk)
+    setup FF +241.8 ps  tick_tvalid -> u_datapath.u_ingress.g_entry[0].u_gate.u_icg
+    hold  SS  +11.9 ps  scan_in[2] -> u_datapath.u_sequence.entry[1398]$_DFF_P_/SI
+    hold  FF  +12.2 ps  scan_in[2] -> u_datapath.u_sequence.entry[1398]$_DFF_P_/SI
+
+The launching register of the worst setup path hangs on a branch that was
+moved onto the partition feed and then delayed by 14 BUFx4 to the top's
+mean. After the first ECO round the worst path ran from the sequence table's
+partition field to the control block's read data, 716 ps launch against
+598 ps capture clock arrival: the clock trim moved the top's register roots
+from 590 ps at the clock stage to 668 ps after the last trim, and the control
+block's ``ack_rdata`` branch stayed behind.
 
 What is still open
 ------------------
 
-* Two clock pins are 1.7 ps over at TT. The tree's slew repair works with
-  placement parasitics, and the cell ECO does not touch clock nets.
-* ``u_part3/scan_in[3]`` is 4 ps over its limit. The ECO's repair_design
-  judged that net by the flow's extraction with a 10% margin, which sign-off
-  reads 4 ps slower.
+* After the first ECO round two clock pins were 1.7 ps over at TT, on a
+  driver already at its largest size, and ``u_part3/scan_in[3]`` was 4 ps over
+  after the first round's own route had rerouted its net. The second round
+  was written for these two.
 * Every partition's ``clk`` pin reads 34 to 36 ps at FF in flat timing against
   the view's 21.09 ps. The slew changes little from SS to FF, so the wire
   between the top's last feed buffer and the partition's first clock cell
