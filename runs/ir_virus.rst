@@ -21,6 +21,44 @@ sub-banks, and consecutive moves and betas are bitwise complements::
 A lane's move and beta registers toggle 4,096 times in the window, once a
 cycle. The run is zero-delay, so glitches are not counted.
 
+Fourth top build
+----------------
+
+``make ir-maps`` ran again on the fourth top build (record
+``llsc_route_fourth``, scripts of commit 2d07206) and the third partition
+layout, whose grid is the one the scripts build now (M7 0.544 um on 2.7 um,
+M8 and M9 2 um on 6 um). Every pin of every copy was annotated (127,885 of
+127,885 a copy), and the pictures in this folder come from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - VDD
+     - VSS
+     - share
+   * - partition (``u_part1``, hottest copy)
+     - 52.44 mW (cells 20.44, macros 32.00)
+     - 1.79 mV (0.256%) at the accumulator macro ``g_bank[3]``
+     - 1.80 mV (0.257%), same place
+     - 0.5%
+   * - top
+     - 234.43 mW (cells 14.85, macros 10.00, partitions 209.58)
+     - 6.54 mV (0.935%) at ``u_part1``'s pins
+     - 5.46 mV (0.780%) at ``u_part2``'s pins
+     - 1.9%
+
+Summed over the levels the drop is 1.19% on VDD and 1.04% on VSS at the
+virus's power, or 1.49% and 1.30% at 1.25 times that power, against the
+specification's 3%. Every region stays within its level's share. The top's
+warmest cells are in the hub (6.01 mV on VDD, 45% of the share) and the strip
+(5.34 mV, 40%), the densest clock-buffer clusters (50 to 63 buffers in
+10 x 10 um) read 1.31 to 1.39 mV (about 10%), and the partition's multiply
+lanes and crossbar stay under a third of its share, as below. No strap was
+added. The sections below are the first run, on the previous partition
+layout and the second top build.
+
 Activity and power
 ------------------
 
@@ -259,10 +297,9 @@ partition's clock port alone, which must fail::
 Not run or not checked
 ----------------------
 
-* The third top build. Its committed sign-off sources belong to the grid of
-  commit ac4b928, and 205 of its 365 VDD points lie on no M9 strap of the
-  second build, so the top ran on the sources of that build's own grid (commit
-  ac36bdb). The figures here must be repeated on the final build.
+* The first run's top used the sources of the second build's own grid
+  (commit ac36bdb); the fourth build's run used the committed sources, which
+  belong to the current grid.
 * The macro powers are the specification's estimates, and the SRAM views are
   typical-only.
 * The partition is solved alone, with the top's M7 crossings as ideal sources,

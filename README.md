@@ -57,9 +57,9 @@ and with the project's own checks.
 | partition clock skew and port skew | as sign-off sets | 39.7 ps, 13.4 ps | `llsc_part_third` |
 | SLVT share | at most 35% | 5.9% of the top's cells | `llsc_route_fourth` |
 | static IR drop, partition | 0.5% share | 0.25% VDD, 0.26% VSS | `llsc_part_third` |
-| static IR drop, top | 1.9% share | third build 1.23% VDD, 1.03% VSS; the fourth build's whole run had not reported `ir` at this commit | `llsc_route_fourth` (`ir`) |
-| IR at power-virus activity | shares as above | partition 0.245% VDD, 0.249% VSS; top 0.736%, 0.869% (previous partition layout, second top build); fourth build, partition copies 0.26% (top running at this commit) | `ir_virus` (`make ir-maps`) |
-| IR drop summed over the levels | 3% at 1.25 times virus power (2.4% at its power) | 1.23% VDD, 1.40% VSS at 1.25 times virus power (second build) | `ir_virus` |
+| static IR drop, top | 1.9% share | 1.23% VDD, 1.03% VSS (sign-off `ir` passes), worst at P1's supply pins | `llsc_route_fourth` (`ir`) |
+| IR at power-virus activity | shares as above | partition 0.256% VDD, 0.257% VSS at the accumulator macros; top 0.935% VDD at P1's pins, 0.780% VSS at P2's; every region within its share, no strap added | `ir_virus` (`make ir-maps` on the fourth build) |
+| IR drop summed over the levels | 3% at 1.25 times virus power (2.4% at its power) | 1.49% VDD, 1.30% VSS at 1.25 times virus power | `ir_virus` (fourth build) |
 | partition utilization | 52% | 50.8% on the final layout | `llsc_part_third` |
 | channels between partitions | at most 12 um | 11.98 um | `make floorplan-final` (second build) |
 | top congestion | no overflow | 0 overflow at global route, 0 router markers after detailed route and after each ECO round | `llsc_route_fourth` |
@@ -157,7 +157,6 @@ Python 3 with pytest, and rumur for `make model`.
 | top LVS, wells | a `tool:` row: sign-off reports 1,116 n-wells without a tap along P1's centre line, where P1 is the same GDS cell in the same orientation as P0, which reports none; `make wells-check` stands in and passes (2,796 n-wells, none without a tap) |
 | clock trim at global route | each trim left the partition pins later, and the top's roots followed, about 75 ps later than the clock stage built the tree; it converged on the fourth build but the cause is not found |
 | L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
-| IR at virus activity | `make ir-maps` on the fourth build: the partition copies read 0.26% at virus power; the top's run had not finished at this commit, so the record `ir_virus` still gives the second build's maps |
 | CI time | 11 min 49 s on 10 cores from a clean clone of commit f02c341 (one other job running); not timed on a wholly idle machine, and not repeated since the partition's constraints changed |
 | mutant survivors | top: four survivors that the ports cannot show (two partition BIST busy flags while the index engine runs longer, a sub-bank compare chunk that needs a macro fault, the index engine's start guard) and one equivalent control mutant; partition: five, listed in earlier records |
 | BIST with all backgrounds on the index pair | 286,720 cycles, not simulated |
