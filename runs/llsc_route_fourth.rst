@@ -129,4 +129,19 @@ What is still open
 * Each clock trim at global route left the partition pins later (the latest
   pin from 318 to 347 ps), and the top's roots followed. The trim converged
   but took the whole tree about 75 ps later than the clock stage had built it.
-* DRC and the layout checks: see the whole run's record in the runs table.
+
+The whole sign-off run on the second ECO round's database (``signoff run``,
+``-D top_build`` set to this build)::
+
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row llsc:drc: remove the row
+    FAIL  record       21 of 24 items passed
+    SIGNOFF FAIL llsc (not signed off): 25 passed; failed: drc, clocks, electrical, record; open: lvs
+
+``drc``, ``clocks`` and ``electrical`` failed only on their pending rows,
+which nothing failed under any more, and are removed since. ``lvs`` is open
+on the wells ``tool:`` row. ``record`` compares with figures recorded on an
+earlier build (cell area 5,013.8 against 4,587.4 um², wire length 310,270
+against 295,940 um, and 7 bench figures not yet recorded).

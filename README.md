@@ -20,8 +20,10 @@ recorded in `runs/signoff.csv`. The top's best build, the fourth (scripts of
 commit 2d07206, record `llsc_route_fourth`), routes with no marker, passes
 sign-off setup and hold in every mode and corner, and passes the flat skew
 check across the hierarchy (90.0 ps at SS against 100 ps). Its whole
-sign-off run was still in progress when this was written (see the last
-column). The one clean `make signoff` of this round (record
+sign-off run passed every check but four: `lvs` open on the wells `tool:` row
+alone; `drc`, `clocks` and `electrical`, which passed but still had pending
+rows (removed since); and `record`, whose top figures come from an earlier
+build. Flat timing still misses the partition clock pins' slew limit. The one clean `make signoff` of this round (record
 `llsc_release_first`) stopped in the top's detailed route and did not reach
 the top's sign-off, so release 1.0 has not been made. What is open stands in
 `signoff/pending` and under Open items.
@@ -67,7 +69,7 @@ and with the project's own checks.
 | memory BIST on the final netlist | under 50,000 cycles | partition, all backgrounds: 40,967; index pair, solid: 40,984; each fault case fails as it must | `llsc_route_fourth` (`make bist-sim-part bist-sim-top`) |
 | no unknown control output after reset | Icarus four-state run | passes on the RTL and on the fourth build's top netlist (236 cycles) | `llsc_route_fourth` (`make xsim-top`) |
 | DRC, LVS, routing, partition | no marker beyond a stock block's | 0, LVS 7 of 7, 0 router markers | `llsc_part_third`, `llsc_part_clean` |
-| DRC, LVS, routing, top | as above | 0 router markers after the route and after each ECO route; LVS passes all items but wells, a `tool:` row with `make wells-check` passing; the whole run's DRC deck had done about 110 of its 500 windows at this commit (first build: 10,595 markers, each class fixed at its cause since) | `llsc_route_fourth` |
+| DRC, LVS, routing, top | as above | DRC: no marker beyond the stock blocks' (first build: 10,595, each class fixed at its cause since); routing: 0 router markers, no open or short; LVS passes all items but wells, a `tool:` row with `make wells-check` passing | `llsc_route_fourth` |
 | hand-off views read back | every view | pass: LEF, Liberty at SS, TT and FF, netlist with SPEF and SDC in nine sessions, GDS with an empty notch | `llsc_route_fourth` (`make views-check`) |
 | mutants | 85% of 30, 70% of 20 | partition 90%, 90%; top 86.7%, 95% (26 of 30 and 19 of 20) | `llsc_part_clean`, top whole run |
 | coverage | 90% lines and branches | partition 99.57%, 99.48%; top 99.57%, 99.29% | `llsc_part_clean`, top `--only bench,coverage` |
