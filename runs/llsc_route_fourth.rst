@@ -145,3 +145,8 @@ which nothing failed under any more, and are removed since. ``lvs`` is open
 on the wells ``tool:`` row. ``record`` compares with figures recorded on an
 earlier build (cell area 5,013.8 against 4,587.4 um², wire length 310,270
 against 295,940 um, and 7 bench figures not yet recorded).
+
+A second whole run, with the pending rows removed and ``--record``, wrote
+this build's figures to ``runs/signoff.csv``::
+
+    SIGNOFF OPEN llsc (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record

@@ -1,26 +1,33 @@
 name,figure,value
-llsc,bench_bist_cycles,41110
+llsc,bench_bist_cycles,41100
 llsc,bench_burst_16_15_ticks_per_kcycle,1000
 llsc,bench_burst_2_0_ticks_per_kcycle,1000
 llsc,bench_burst_3_0_0_ticks_per_kcycle,1000
 llsc,bench_control_reset_to_reply_cycles,6
 llsc,bench_first_event_cycles,19
 llsc,bench_ticks_per_kcycle,1000
+llsc,bench_toggle_event_bits,64
+llsc,bench_toggle_missed_bits,0
+llsc,bench_toggle_move_bits,16
+llsc,bench_toggle_product_bits,512
+llsc,bench_toggle_readback_bits,32
+llsc,bench_toggle_update_bits,384
+llsc,bench_toggle_value_bits,384
 llsc,bench_workload_end_ns,13972
 llsc,bench_workload_start_ns,10331
-llsc,cell_area_um2,4587.36
+llsc,cell_area_um2,5013.84
 llsc,core_area_um2,168460
 llsc,die_area_um2,170260
 llsc,excepted_endpoints,1076
 llsc,exceptions,9
-llsc,hold_slack_ns,-0.002071
+llsc,hold_slack_ns,0.011887
 llsc,max_delays_ns,10.889
 llsc,period_ns,0.889
-llsc,power_mw,300.968
-llsc,setup_slack_ns,0.032241
+llsc,power_mw,301.386
+llsc,setup_slack_ns,0.033265
 llsc,synth_cells,20437
 llsc,timed_endpoints,40929
-llsc,wire_length_um,295941
+llsc,wire_length_um,310271
 llsc_part,bench_bist_cycles,41100
 llsc_part,bench_burst_16_15_ticks_per_kcycle,1000
 llsc_part,bench_burst_2_0_ticks_per_kcycle,1000

@@ -20,10 +20,10 @@ recorded in `runs/signoff.csv`. The top's best build, the fourth (scripts of
 commit 2d07206, record `llsc_route_fourth`), routes with no marker, passes
 sign-off setup and hold in every mode and corner, and passes the flat skew
 check across the hierarchy (90.0 ps at SS against 100 ps). Its whole
-sign-off run passed every check but four: `lvs` open on the wells `tool:` row
-alone; `drc`, `clocks` and `electrical`, which passed but still had pending
-rows (removed since); and `record`, whose top figures come from an earlier
-build. Flat timing still misses the partition clock pins' slew limit. The one clean `make signoff` of this round (record
+sign-off run with `--record` (figures now in `runs/signoff.csv`) ends in
+`SIGNOFF OPEN llsc (not signed off)`: every check passes but `lvs`, which is open on the wells `tool:`
+row alone, so the top is not signed off. Flat timing still misses the
+partition clock pins' slew limit. The one clean `make signoff` of this round (record
 `llsc_release_first`) stopped in the top's detailed route and did not reach
 the top's sign-off, so release 1.0 has not been made. What is open stands in
 `signoff/pending` and under Open items.
