@@ -129,6 +129,22 @@ proc eco_hold_pins {margin_ps cell prefix} {
   puts "eco route: $index delay cells of $cell before hold endpoints under $margin_ps ps"
 }
 
+# Stronger cells of a cell's function and flavour, smallest first. Whole drive strengths only, since
+# the kit's fractional ones (xp, x1p) are not used.
+proc eco_stronger_cells {cell} {
+  regexp {^(.*)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} [get_name $cell] -> function flavour
+  set stronger {}
+  foreach candidate [get_lib_cells */${function}x*_$flavour] {
+    set name [get_name $candidate]
+    if {[regexp "^${function}x\\d+f?_$flavour\$" $name]
+        && [get_property $candidate area] > [get_property $cell area]
+        && [lsearch -index 1 $stronger $name] < 0} {
+      lappend stronger [list [get_property $candidate area] $name]
+    }
+  }
+  return [lmap candidate [lsort -real -index 0 $stronger] {lindex $candidate 1}]
+}
+
 # Drivers that repair_design leaves over the slew or capacitance limit get the next stronger cell of
 # their flavour until they meet it. repair_design judges a net by its own estimate, which with
 # extracted wires read and no estimate made (EST-0027) leaves out the wire, so a weak driver on a
@@ -144,19 +160,9 @@ proc eco_size_drivers {} {
     }
     set inst [get_cells -of_objects $pin]
     set cell [get_lib_cells -of_objects $inst]
-    regexp {^(.*)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} [get_name $cell] -> function flavour
-    # Whole drive strengths only, since the kit's fractional ones (xp, x1p) are not used.
-    set stronger {}
-    foreach candidate [get_lib_cells */${function}x*_$flavour] {
-      set name [get_name $candidate]
-      if {[regexp "^${function}x\\d+f?_$flavour\$" $name]
-          && [get_property $candidate area] > [get_property $cell area]
-          && [lsearch -index 1 $stronger $name] < 0} {
-        lappend stronger [list [get_property $candidate area] $name]
-      }
-    }
-    foreach candidate [lsort -real -index 0 $stronger] {
-      replace_cell $inst [lindex $candidate 1]
+    set stronger [eco_stronger_cells $cell]
+    foreach candidate $stronger {
+      replace_cell $inst $candidate
       tee -quiet -variable check {report_check_types -max_slew -max_capacitance -violators}
       if {![regexp -line "^[get_full_name $pin]\\s" $check]} {
         break

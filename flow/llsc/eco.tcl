@@ -22,24 +22,24 @@ proc eco_clock_slew {limit} {
     set swaps 0
     foreach inst $drivers {
       set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
-      set worst 0.0
-      foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+      set net [[$inst findITerm $output] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
         set load [$iterm getInst]
         if {![$iterm isInputSignal] || [is_tree_buffer $load] || [is_gate $load] || [[$load getMaster] isBlock]} continue
-        set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+        lappend loads [list $iterm [get_property [get_pins [pin_name $iterm]] slew_max]]
       }
+      set worst [tcl::mathfunc::max 0.0 {*}[lmap entry $loads {lindex $entry 1}]]
       if {$worst <= $limit} continue
       regexp {^(.*)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> size flavour
       if {![dict exists $upsizes $size]} {
         # At its largest size, the driver hands the slow registers to a buffer of their own.
-        set net [[$inst findITerm $output] getNet]
         set slow {}
         set sx 0.0
         set sy 0.0
-        foreach iterm [$net getITerms] {
-          set load [$iterm getInst]
-          if {![$iterm isInputSignal] || [is_tree_buffer $load] || [is_gate $load] || [[$load getMaster] isBlock]} continue
-          if {[get_property [get_pins [pin_name $iterm]] slew_max] <= 0.9 * $limit} continue
+        foreach entry $loads {
+          lassign $entry iterm slew
+          if {$slew <= 0.9 * $limit} continue
           lassign [$iterm getAvgXY] found x y
           set sx [expr {$sx + $x}]
           set sy [expr {$sy + $y}]
@@ -63,9 +63,8 @@ proc eco_clock_slew {limit} {
   puts "eco clock slew: [llength $sized] clock drivers sized up: [join $sized {, }]"
 }
 
-# Partition inputs over a share of their views' limit get a stronger driver, since the final stage's
-# extraction read u_part3/scan_in[3] at 32.4 ps against 28.26 ps on the fourth build while the ECO's
-# own SPEF held it under the limit.
+# Partition inputs over a share of their views' limit get a stronger driver. On the fourth build the
+# first round's route lengthened u_part3/scan_in[3] to 32.4 ps against 28.26 ps after its repair.
 proc eco_part_inputs {share} {
   global part_views
   set channel [open $part_views/llsc_part_SS.lib]
@@ -84,17 +83,8 @@ proc eco_part_inputs {share} {
       if {[get_property $pin slew_max] <= $share * $limit} continue
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
       set cell [get_lib_cells -of_objects $driver]
-      regexp {^(.*)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} [get_name $cell] -> function flavour
-      set stronger {}
-      foreach candidate [get_lib_cells */${function}x*_$flavour] {
-        set name [get_name $candidate]
-        if {[regexp "^${function}x\\d+f?_$flavour\$" $name] && [get_property $candidate area] > [get_property $cell area]
-            && [lsearch -index 1 $stronger $name] < 0} {
-          lappend stronger [list [get_property $candidate area] $name]
-        }
-      }
-      foreach candidate [lsort -real -index 0 $stronger] {
-        replace_cell $driver [lindex $candidate 1]
+      foreach candidate [eco_stronger_cells $cell] {
+        replace_cell $driver $candidate
         if {[get_property $pin slew_max] <= $share * $limit} break
       }
       lappend sized [format "%s %s -> %s (%.1f ps, limit %.2f)" [get_full_name $pin] [get_name $cell] \
