@@ -159,7 +159,7 @@ Python 3 with pytest, and rumur for `make model`.
 | top LVS, wells | a `tool:` row: sign-off reports 1,116 n-wells without a tap along P1's centre line, where P1 is the same GDS cell in the same orientation as P0, which reports none; `make wells-check` stands in and passes (2,796 n-wells, none without a tap) |
 | clock trim at global route | each trim left the partition pins later, and the top's roots followed, about 75 ps later than the clock stage built the tree; it converged on the fourth build but the cause is not found |
 | L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
-| CI time | 11 min 49 s on 10 cores from a clean clone of commit f02c341 (one other job running); not timed on a wholly idle machine, and not repeated since the partition's constraints changed |
+| CI time | 11 min 45 s (`make test` 11 min 41 s) on 10 cores from a clean clone of commit 04cc62d with an empty HOME, the machine otherwise idle, within the 20-minute aim |
 | mutant survivors | top: four survivors that the ports cannot show (two partition BIST busy flags while the index engine runs longer, a sub-bank compare chunk that needs a macro fault, the index engine's start guard) and one equivalent control mutant; partition: five, listed in earlier records |
 | BIST with all backgrounds on the index pair | 286,720 cycles, not simulated |
 | four-state simulation | Icarus 13 does not compile the RTL's variable part-selects of packed arrays, so the reset check runs on Yosys's elaboration of the RTL and on the top netlist |
