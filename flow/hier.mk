@@ -25,7 +25,8 @@ HIER_OPENROAD := openroad -no_init -exit
 # One lock for each corner, so that no more than two sta sessions run at a time, whatever make's -j.
 HIER_STA = flock $(HIER_BUILD)/sta_$(1).lock sta -no_init -exit scripts/hier/flat_timing.tcl
 
-.PHONY: hier-timing hier-skew hier-ir hier-fault hier-fault-timing hier-fault-skew hier-fault-ir hier-netlists \
+.PHONY: hier-timing hier-skew hier-ir hier-fault hier-fault-timing hier-fault-skew hier-fault-pin-slew hier-fault-ir \
+  hier-netlists \
   hier-always
 
 # The databases and SPEF files are read, never made here, since their rules would start the flow. Each
@@ -76,7 +77,7 @@ hier-ir:
 # Each check on bad inputs must fail, for the reason given.
 HIER_FAULT := $(HIER_OUT)/fault
 
-hier-fault: hier-fault-timing hier-fault-skew hier-fault-ir
+hier-fault: hier-fault-timing hier-fault-skew hier-fault-pin-slew hier-fault-ir
 	@echo "hier-fault: every check failed on its bad input"
 
 # a 300 ps core clock
@@ -102,6 +103,18 @@ hier-fault-skew: $(HIER_OUT)/llsc.v $(HIER_OUT)/llsc_part.v
 	tail -1 $(HIER_FAULT)/skew.log; \
 	[ $$status -eq 1 ] && grep -Eq '^FAIL skew_func_FF:.* skew [0-9.]+ ps over 100 ps, earliest .*, latest u_part2/' \
 	  $(HIER_FAULT)/skew/skew_result || { echo "hier-fault: the delayed partition clock did not fail skew"; exit 1; }
+
+# u_part2's clock pin driven by two of the smallest inverters
+hier-fault-pin-slew: $(HIER_OUT)/llsc.v $(HIER_OUT)/llsc_part.v
+	@mkdir -p $(HIER_FAULT)
+	tclsh tests/cases/hier_skew_chain.tcl $(HIER_OUT)/llsc.v $(HIER_FAULT)/llsc_weak.v u_part2 2 INVxp33_ASAP7_75t_R
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(HIER_FAULT)/pin_slew FLAT_SDC=sdc/llsc/func.sdc \
+	FLAT_DEVELOPMENT=$(HIER_DEVELOPMENT) FLAT_TOP_NETLIST=$(HIER_FAULT)/llsc_weak.v FLAT_PART_NETLIST=$(HIER_OUT)/llsc_part.v \
+	FLAT_TOP_SPEF=$(HIER_TOP_SPEF) FLAT_PART_SPEF=$(HIER_PART_SPEF) FLAT_PART_LIB=$(HIER_PART_VIEWS)/llsc_part_SS.lib \
+	$(call HIER_STA,SS) > $(HIER_FAULT)/pin_slew.log 2>&1 && status=0 || status=$$?; \
+	tail -1 $(HIER_FAULT)/pin_slew.log; \
+	[ $$status -eq 1 ] && tail -1 $(HIER_FAULT)/pin_slew.log | grep -Eq '^FAIL flat_func_SS:.* input pins over their first-cell slew .* worst u_part2/clk at' \
+	  || { echo "hier-fault: the weakly driven partition clock pin did not fail the pin slew"; exit 1; }
 
 # IR reports over the limit, without the check, with the check not run and without a rail; the last
 # case is a passing pair, so that the script is seen to pass as well

@@ -234,9 +234,10 @@ if {$hold_worst < 0} {
 set figures "setup WNS [ps $setup_worst] ps, hold WNS [ps $hold_worst] ps"
 
 # slew at the partition pins
-# Each input is read at the partition's first cells and held to the limit that the partition's view
-# gives it, the slew that the partition was built with. Outputs are read at the top's cells that they
-# drive, for the record.
+# Each input is read at the partition's first cells and held to the slew at those same cells with the
+# drivers that the partition was built with, from the view's first-cell file. The view's max_transition
+# is the slew at the pin itself, before the partition's own wire, and is not comparable. Outputs are
+# read at the top's cells that they drive, for the record.
 set channel [open $part_lib]
 set text [read $channel]
 close $channel
@@ -249,7 +250,31 @@ set inputs [llength [regexp -all -inline {pin\("[^"]+"\)\s*\{\s*direction : inpu
 if {[dict size $limits] == 0 || [dict size $limits] != $inputs || [llength $outputs] == 0} {
   stop "the partition view $part_lib gives [dict size $limits] slew limits for $inputs inputs, and [llength $outputs] outputs"
 }
+set first_cells_file [file rootname $part_lib]_first_cells.txt
+need_file $first_cells_file
+set first_cells [dict create]
+set channel [open $first_cells_file]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  if {![regexp {^(\S+) ([0-9.]+)$} $line -> pin built]} {
+    stop "unparsed line in $first_cells_file: '$line'"
+  }
+  dict set first_cells $pin $built
+}
+close $channel
+foreach pin [dict keys $limits] {
+  # The view gives the supplies as plain inputs; they have no slew.
+  if {$pin in {VDD VSS}} {
+    dict unset limits $pin
+    continue
+  }
+  if {![dict exists $first_cells $pin]} {
+    stop "$first_cells_file has no first-cell slew for input $pin"
+  }
+  dict set limits $pin [dict get $first_cells $pin]
+}
 set pin_report [open $out/pin_slew.txt w]
+puts $pin_report "# slew at the first cells that each pin drives; limit: the same cells' slew in the partition alone"
 puts $pin_report [format "%-8s %-24s %-6s %9s %9s" copy pin dir "slew ps" "limit ps"]
 set over {}
 foreach part $parts {
@@ -291,7 +316,7 @@ foreach part $parts {
 close $pin_report
 if {[llength $over]} {
   lassign [lindex [lsort -real -decreasing -index 1 $over] 0] worst_pin worst_slew
-  lappend timing_problems [format "%d partition input pins over the view's slew limit, worst %s at %.1f ps" \
+  lappend timing_problems [format "%d partition input pins over their first-cell slew in the partition alone, worst %s at %.1f ps" \
     [llength $over] $worst_pin $worst_slew]
 }
 

@@ -1,6 +1,10 @@
-# Top netlist with one partition's clock pin fed through a chain of buffers, for the skew check's fault run
+# Top netlist with one partition's clock pin fed through a chain of cells, for the skew and pin-slew
+# checks' fault runs
 
-lassign $argv input output instance stages
+lassign $argv input output instance stages cell
+if {$cell eq ""} {
+  set cell BUFx2_ASAP7_75t_R
+}
 set channel [open $input]
 set text [read $channel]
 close $channel
@@ -23,7 +27,7 @@ set chain ""
 set previous [string trim $clock_net]
 for {set stage 1} {$stage <= $stages} {incr stage} {
   append chain " wire skew_chain_$stage;\n"
-  append chain " BUFx2_ASAP7_75t_R skew_chain_buffer_$stage (.A($previous ), .Y(skew_chain_$stage));\n"
+  append chain " $cell skew_chain_buffer_$stage (.A($previous ), .Y(skew_chain_$stage));\n"
   set previous skew_chain_$stage
 }
 set last [string last "endmodule" $text]
@@ -35,4 +39,4 @@ set text [string replace $text $last $last+8 "${chain}endmodule"]
 set channel [open $output w]
 puts -nonewline $channel $text
 close $channel
-puts "$instance clk: $clock_net through $stages buffers"
+puts "$instance clk: $clock_net through $stages $cell"
