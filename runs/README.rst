@@ -245,3 +245,12 @@ on the typical-only SRAM model are estimates.
      - 0
      - 0 router markers; DRC in the whole run
      - 31,432 signal nets, 51%
+   * - `hier_pin_slew <hier_pin_slew.rst>`_, flat pin slew against first-cell slews
+     - both
+     - flat timing of the fourth build again, with the partition's first-cell slews as limits
+     - +15.3 (flat, SS)
+     - 0
+     - +9.7 (flat, SS)
+     - n/a
+     - n/a
+     - every partition input within its first-cell slew
