@@ -24,6 +24,7 @@ TOP_CLOCK_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/clock_procs.tcl flow/
 TOP_GROUTE_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/clock_procs.tcl flow/llsc/groute.tcl)
 TOP_ROUTE_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/droute.tcl)
 TOP_ECO_HASH := $(call part_hash,$(TOP_COMMON) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/llsc/eco.tcl)
+TOP_ECO_VT_HASH := $(call part_hash,$(TOP_COMMON) flow/lib/eco.tcl flow/llsc/eco_vt.tcl)
 TOP_FINAL_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/final.tcl)
 TOP_GDS_HASH := $(call part_hash,flow/lib/stream.py flow/llsc.mk $(PART_BUILD)/final.gds)
 TOP_VIEWS_HASH := $(call part_hash,$(TOP_COMMON) flow/llsc/views.tcl)
@@ -78,7 +79,12 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.hash
 	ECO_STEP=cells ECO_ROUND=1 $(TOP_OPENROAD) flow/llsc/eco.tcl > $(TOP_BUILD)/eco_cells.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_cells.log; exit 1)
 	ECO_STEP=cells ECO_ROUND=2 $(TOP_OPENROAD) flow/llsc/eco.tcl > $(TOP_BUILD)/eco_cells2.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_cells2.log; exit 1)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.hash
+# threshold-voltage swaps against the cell ECO's extracted wires
+$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_vt.hash
+	ECO_STEP=find $(TOP_OPENROAD) flow/llsc/eco_vt.tcl > $(TOP_BUILD)/eco_vt.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_vt.log; exit 1)
+	ECO_STEP=apply $(TOP_OPENROAD) flow/llsc/eco_vt.tcl > $(TOP_BUILD)/eco_vt_apply.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_vt_apply.log; exit 1)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/final.hash
 	$(TOP_OPENROAD) flow/llsc/final.tcl > $(TOP_BUILD)/final.log 2>&1 || (tail -20 $(TOP_BUILD)/final.log; exit 1)
 
 # GDS from the final DEF, with the partition's own GDS in place of its abstract

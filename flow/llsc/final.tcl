@@ -2,7 +2,7 @@
 
 source flow/llsc/setup.tcl
 read_top
-read_db $build/eco.odb
+read_db $build/eco_vt.odb
 kit_settings
 set reports $build/reports
 
