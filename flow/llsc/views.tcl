@@ -89,13 +89,15 @@ if {![regexp {min ([0-9.]+) mean [0-9.]+ max ([0-9.]+)} $text -> part_min part_m
   error "views: no partition insertion for $::env(VIEWS_CORNER)"
 }
 set paths {rise {1e30 -1e30} fall {1e30 -1e30}}
+# The installed OpenSTA gives no arrival property on a port object, only on its pin.
+set clock_port [sta::get_port_pin [get_ports clk]]
 foreach pin [all_registers -clock_pins] {
   if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} continue
   set is_part [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "llsc_part"}]
   foreach edge {rise fall} {
     lassign [dict get $paths $edge] shortest longest
-    set early [expr {[get_property $pin arrival_min_$edge] - [get_property [get_ports clk] arrival_min_$edge]}]
-    set late [expr {[get_property $pin arrival_max_$edge] - [get_property [get_ports clk] arrival_max_$edge]}]
+    set early [expr {[get_property $pin arrival_min_$edge] - [get_property $clock_port arrival_min_$edge]}]
+    set late [expr {[get_property $pin arrival_max_$edge] - [get_property $clock_port arrival_max_$edge]}]
     if {$is_part} {
       set early [expr {$early + $part_min}]
       set late [expr {$late + $part_max}]
