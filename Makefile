@@ -102,13 +102,14 @@ ci: test
 FINAL_SIMS := SIM_PART_DB=build/llsc_part/final.odb SIM_TOP_DB=build/llsc/final.odb \
   XSIM_NETLIST=build/sims/netlist/llsc.v
 OWN_CHECKS := vt-share floorplan-final scan-sim-part scan-sim-part-fault scan-sim-top xsim-top bist-sim-part bist-sim-part-fault \
-  bist-sim-top bist-sim-top-fault vt-share-fault hier-timing hier-skew hier-ir hier-fault ir-maps ir-maps-fault \
+  bist-sim-top bist-sim-top-fault vt-share-fault hier-timing hier-skew hier-fault ir-maps ir-maps-fault \
   views-check views-check-fault wells-check wells-check-fault
 
 .PHONY: signoff signoff-part signoff-top own-checks vt-share vt-share-fault floorplan-final wells-check wells-check-fault
 
-# The partition's sign-off run goes beside the top's flow, and the top's beside the own checks. A failed
-# part lets the rest go on, and the target fails at the end. SIGNOFF_FLAGS=--record records both runs.
+# The partition's sign-off run goes beside the top's flow, and the top's beside the own checks. The IR
+# sum reads both sign-off reports, so it comes last. A failed part lets the rest go on, and the target
+# fails at the end. SIGNOFF_FLAGS=--record records both runs.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -116,6 +117,7 @@ signoff:
 	$(MAKE) -k part-gds part-views part-sources || status=1; \
 	$(MAKE) -k -j 2 signoff-part top-gds top-views || status=1; \
 	$(MAKE) -k -j 2 signoff-top own-checks || status=1; \
+	$(MAKE) -k hier-ir || status=1; \
 	exit $$status
 
 signoff-part: part-gds part-views part-sources
