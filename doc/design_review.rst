@@ -360,3 +360,14 @@ build's reports in the same way, and each fixes a case that failed there.
        the changed nets alone) before fill.
      - Sign-off ``slack`` and ``electrical`` at the top, and flat timing
        (``make hier-timing``), on the fourth build (``llsc_route_fourth``).
+   * - C7
+     - The cell ECO's second round sizes its repair buffers before their
+       wires exist. On the clean run it put five BUFx2 on ``scan_in[33]``'s
+       feed to P3, and the extraction after the round read -10.1 ps at SS.
+     - serious
+     - A last step after the cell ECO swaps threshold voltages against the
+       extracted wires, which changes no wire (two swaps on the clean run).
+       Flat timing still reads that feed 32.6 ps short through P3's hold
+       buffers, so it stays listed.
+     - Sign-off ``slack`` at the top (+10.2 ps) and ``make hier-timing``
+       on the clean run (``llsc_release``).

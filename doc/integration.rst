@@ -9,17 +9,16 @@ What the block does at its ports and registers is in the Bocholt-LLSC
 interface specification. These notes give what the chip has to provide
 around it.
 
-Every figure below comes from the fourth top build after its second ECO
-round (record ``llsc_route_fourth``, scripts of commit 2d07206), built on
-the views of the third partition layout (record ``llsc_part_third``), unless
-it names another run. Where a figure reads not yet measured, its check had
-not reported on that build when these notes were written. Rules and sizes
-that follow from the scripts and the specification are given without a run.
+Every figure below comes from the clean ``make signoff`` of 2026-12-26
+(record ``llsc_release``, commit 8d2f2d2), which built both levels from an
+empty build folder, unless it names another run. Where a figure reads not
+yet measured, its check had not finished on that build when these notes were
+written. Rules and sizes that follow from the scripts and the specification
+are given without a run.
 
-The third partition layout passes its whole ``signoff run`` (SIGNOFF PASS,
-28 checks). The top's whole run on the fourth build is in the README with
-its verdict; the block is not signed off. The first clean ``make signoff``
-(record ``llsc_release_first``) stopped before the top's sign-off.
+The partition passes its whole ``signoff run`` on that build (SIGNOFF PASS,
+28 checks, and 29 with the release bars). The top's verdict on the same
+build is in the README.
 
 Hand-off views
 --------------
@@ -37,7 +36,7 @@ expects the check to fail on each.
    * - view
      - file
      - read back with
-     - fourth build
+     - clean run
    * - abstract
      - ``llsc.lef``, ``llsc_part.lef``
      - OpenROAD: one macro of class BLOCK each, its size, every pin drawn,
@@ -54,7 +53,7 @@ expects the check to fail on each.
      - OpenSTA with the kit's cells, the index macro's Liberty and the
        partition's Liberty, one mode and corner a session
      - passes in all nine sessions, every loaded driver annotated; setup
-       +33.3 ps and hold +20.5 ps in ``func`` at SS
+       +12.1 ps and hold +22.2 ps in ``func`` at SS
    * - GDS
      - ``llsc.gds``, the partition's ``final.gds``
      - KLayout: top cell, size against the abstract, four partitions, empty
@@ -79,14 +78,14 @@ pin.
      - data inputs (ps)
      - ``clk`` (ps)
    * - SS
-     - 28.26
-     - 39.17
+     - 29.73
+     - 40.89
    * - TT
-     - 23.06
-     - 27.77
+     - 24.27
+     - 29.01
    * - FF
-     - 19.91
-     - 21.09
+     - 20.86
+     - 21.95
 
 Outline and notch
 -----------------
@@ -243,7 +242,7 @@ The bumps are not drawn in the GDS, so the table below is the bump plan.
      - 28 VDD and 27 VSS
 
 Each pad feeds the M9 straps of its net under it at points 3.25 um apart,
-365 points on VDD and 360 on VSS on the fourth build. Sign-off takes these
+365 points on VDD and 360 on VSS on the fourth build and the clean run. Sign-off takes these
 feed points as the supply (``signoff/llsc.sources.toml``, written by the
 grid script).
 
@@ -266,8 +265,8 @@ may use the margin.
      - activity and check
    * - top, bumps as sources
      - 1.9%
-     - not yet measured
-     - not yet measured
+     - 1.231%
+     - 1.031%
      - whole testbench ``workload`` run, sign-off ``ir``
    * - partition
      - 0.5%
@@ -276,8 +275,8 @@ may use the margin.
      - whole testbench ``workload`` run, sign-off ``ir``
    * - summed over the levels
      - 2.4%
-     - not yet measured
-     - not yet measured
+     - 1.477%
+     - 1.288%
      - the two sign-off ``ir`` results added by rail, ``make hier-ir``
    * - top, bumps as sources
      - 1.9%
@@ -324,29 +323,29 @@ hold.
      - ``ctl_clk`` earliest
      - ``ctl_clk`` latest
    * - SS
-     - 501.2 ps
-     - 599.1 ps
-     - 289.6 to 345.2 ps
-     - 548.9 ps
-     - 592.1 ps
+     - 435.9 ps
+     - 583.7 ps
+     - 254.7 to 310.0 ps
+     - 506.4 ps
+     - 540.9 ps
    * - TT
-     - 382.9 ps
-     - 459.6 ps
-     - 209.5 to 254.3 ps
-     - 418.3 ps
-     - 451.3 ps
+     - 331.4 ps
+     - 448.8 ps
+     - 186.4 to 226.9 ps
+     - 384.9 ps
+     - 411.1 ps
    * - FF
-     - 161.7 ps
-     - 377.3 ps
-     - 163.3 to 204.8 ps
-     - 340.8 ps
-     - 369.5 ps
+     - 271.2 ps
+     - 370.4 ps
+     - 146.7 to 179.6 ps
+     - 312.7 ps
+     - 335.7 ps
 
 The partition's figures are its views' insertion over its 5,003 clock sinks
-(mean 323.7 ps at SS, 237.7 ps at TT and 188.5 ps at FF). The figures are
+(mean 294.3 ps at SS, 215.3 ps at TT and 170.3 ps at FF). The figures are
 the views' rising-edge values. At FF the earliest ``clk`` sink of the top's
 view lies well below the others; the flat check puts the whole design's clk
-arrivals within 58.8 ps at FF and 90.0 ps at SS (``make hier-skew`` on this
+arrivals within 62.6 ps at FF and 93.2 ps at SS (``make hier-skew`` on this
 build).
 
 Resets
@@ -516,15 +515,15 @@ mode is timed of its own.
 Every flop is an ASAP7 SDFH, which has only an inverted output, so each
 stage inverts the shifted data and a chain of odd length returns its input
 inverted. The chain lengths are those that the scan stitching wrote for each level.
-The scan shift simulation of all 40 chains passes on the fourth build's and
-the third partition layout's final netlists (26,418 flops).
+The scan shift simulation of all 40 chains passes on the clean run's final
+netlists (26,418 flops).
 
 Memory BIST is reached over AXI4-Lite only. A write of ``BIST_CTRL.START``
 runs March C- on all 26 macros at once, and ``BIST_STATUS`` and
 ``BIST_FAIL`` give the result (see the interface specification's memory BIST
 section). The ``mbist`` mode times it at the core clock. The cycle counts
 below are those of the interface specification. The netlist simulations of
-the fourth build are in the README.
+the clean run are in the README.
 
 .. list-table::
    :header-rows: 1

@@ -254,3 +254,12 @@ on the typical-only SRAM model are estimates.
      - n/a
      - n/a
      - every partition input within its first-cell slew
+   * - `llsc_release <llsc_release.rst>`_, clean ``make signoff``, release 1.0
+     - both
+     - both levels from an empty build to GDS and views, both sign-offs with ``--record``, every own check; partition release run
+     - +10.2 (top), +18.3 (partition)
+     - 0
+     - +15.6 (top, FF), +0.3 (partition)
+     - 0
+     - 0 beyond stock at both levels, 0 router markers
+     - 31,358 top and 37,841 partition placed cells, 182,722 in all
