@@ -280,14 +280,14 @@ may use the margin.
      - the two sign-off ``ir`` results added by rail, ``make hier-ir``
    * - top, bumps as sources
      - 1.9%
-     - not yet measured
-     - not yet measured
+     - 0.934%
+     - 0.780%
      - power virus (the run's rate window traced on the final netlists),
        ``make ir-maps``
    * - partition
      - 0.5%
-     - not yet measured
-     - not yet measured
+     - 0.256%
+     - 0.257%
      - power virus, ``make ir-maps``
 
 The partition's worst drops sit at its accumulator macros (1.72 mV on VDD

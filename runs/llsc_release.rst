@@ -30,7 +30,7 @@ Runs
    * - 13:05 to 13:36
      - de5dd46
      - partition ``signoff run --release`` on the same layout: SIGNOFF PASS, 29 checks
-   * - 15:19 to after 17:52
+   * - 15:19 to 18:40
      - 8d2f2d2 (first the commit before it, see below)
      - second invocation: partition views written again (Liberty and LEF byte for byte the same,
        with the new first-cell file), top from the new Vt-swap step to GDS and views, partition
@@ -181,7 +181,9 @@ failing case ran in the same invocation and failed as it must.
      - PASS: 1.48% VDD, 1.29% VSS against 2.4%. In the run it failed to read the top's report,
        which its sign-off had not yet written; run again on the same build afterwards
    * - IR at power-virus activity (``make ir-maps``)
-     - not finished when this record was written (the trace bench was compiling at 17:52)
+     - PASS: partition 0.256% VDD, 0.257% VSS; top 0.934% VDD, 0.780% VSS; 100% of pins
+       annotated at both levels; finished at 18:40, when the run ended (exit 2, from
+       hier-timing and the early IR sum)
    * - scan shift, all 40 chains
      - PASS: 26,418 flops; partition 8 chains of 623 to 624
    * - memory BIST on the final netlists

@@ -61,7 +61,7 @@ which CI reruns on every commit.
 | static IR drop, partition | 0.5% share | 0.245% VDD, 0.257% VSS | sign-off `ir` |
 | static IR drop, top | 1.9% share | 1.23% VDD, 1.03% VSS, worst at P1's and P2's supply pins | sign-off `ir` |
 | IR drop summed over the levels | 2.4% at virus power (3% at 1.25 times) | 1.48% VDD, 1.29% VSS | `make hier-ir` |
-| IR at power-virus activity, maps | shares as above | clean run: not finished when these figures were written (its trace bench was still compiling; the target took 55 minutes on the fourth build). Fourth build: partition 0.256% VDD, 0.257% VSS; top 0.935% VDD, 0.780% VSS; no region over its share | `make ir-maps`; fourth build `ir_virus` |
+| IR at power-virus activity, maps | shares as above | partition 0.256% VDD, 0.257% VSS at the accumulator macros; top 0.934% VDD at P1's pins, 0.780% VSS at P2's; every pin annotated, every region within its share, no strap added | `make ir-maps` |
 | partition utilization | 52% | 51.3% | sign-off `placement` |
 | channels between partitions | at most 12 um | 11.98 um | `make floorplan-final` |
 | top congestion | no overflow | 0 overflow at global route; 0 router markers after detailed route and after each ECO round | flow logs |
