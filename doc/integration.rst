@@ -11,9 +11,7 @@ around it.
 
 Every figure below comes from the clean ``make signoff`` of 2026-12-26
 (record ``llsc_release``, commit 8d2f2d2), which built both levels from an
-empty build folder, unless it names another run. Where a figure reads not
-yet measured, its check had not finished on that build when these notes were
-written. Rules and sizes that follow from the scripts and the specification
+empty build folder, unless it names another run. Rules and sizes that follow from the scripts and the specification
 are given without a run.
 
 The partition passes its whole ``signoff run`` on that build (SIGNOFF PASS,
