@@ -146,9 +146,8 @@ proc eco_stronger_cells {cell} {
 }
 
 # Drivers that repair_design leaves over the slew or capacitance limit get the next stronger cell of
-# their flavour until they meet it. repair_design judges a net by its own estimate, which with
-# extracted wires read and no estimate made (EST-0027) leaves out the wire, so a weak driver on a
-# long net slips through.
+# their flavour until they meet it. repair_design judges a net by its placement estimate, which can
+# fall well short of the routed wire, so a weak driver on a long net slips through.
 proc eco_size_drivers {} {
   set sized {}
   set left {}

@@ -155,7 +155,15 @@ switch $::env(ECO_STEP) {
     eco_route_begin
 
     # slew and capacitance, partition input pins against their views' limits too
+    # repair_design sees no wire on the extracted nets (EST-0027), so the clean run's ECO drove 260 um
+    # into P3 with five BUFx2, and with the routed source it stops on the router's guides (RSZ-0074).
+    # It works on placement estimates here, and the extracted wires are read again after it, so that
+    # only the nets that it made keep an estimate.
+    estimate_parasitics -placement
     repair_design -slew_margin 10 -cap_margin 10
+    foreach corner {ss ff} {
+      read_spef -corner $corner $spef
+    }
     eco_size_drivers
     eco_part_inputs 0.85
     eco_clock_slew 55.0
