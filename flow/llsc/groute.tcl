@@ -80,12 +80,6 @@ report_checks -path_delay max -scenes ss -group_path_count 10 > $reports/groute_
 # design is routed again from the start instead.
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 5
-# Setup repair takes buffers off long partition feeds without checking the partition pin's slew limit.
-# On the clean run of 2026-12-26 it removed four of them on scan_in[33] into P3 and left 303 ps at the
-# pin, which the cell ECO then mended with a chain of BUFx2. Slew is repaired once more, and setup
-# again with every buffer kept.
-repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 25 -max_buffer_percent 35
 detailed_placement
 check_placement
