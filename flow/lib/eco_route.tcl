@@ -179,6 +179,41 @@ proc eco_size_drivers {} {
   }
 }
 
+# Loads still over the slew limit once their driver is sized up sit on resistive wires, long runs
+# on M2 and M3 (5.2 kohm over 162 um on the clean run's worst), so each gets a repeater halfway
+# between its driver and itself. Shorter nets are left to the sizing above.
+proc eco_split_wires {cell min_length_um prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split {}
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    lassign [[$block findITerm $name] getAvgXY] - x1 y1
+    lassign [[$block findITerm [get_full_name $driver]] getAvgXY] - x0 y0
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$length < $min_length_um} {
+      continue
+    }
+    set index [llength $split]
+    lappend split [format "%s (%.1f ps, %.0f um)" $name [get_property $pin slew_max] $length]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    # The new net has no extracted wire, so it gets an estimate of its own.
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins $name]]
+  }
+  puts "eco route: [llength $split] repeaters of $cell: [join $split {, }]"
+  return [llength $split]
+}
+
 # Legalise the added and resized cells alone. They keep one site free on each side, so that they take
 # no access point from the pins of their locked neighbours.
 proc eco_route_legalize {} {

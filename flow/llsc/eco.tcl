@@ -165,6 +165,7 @@ switch $::env(ECO_STEP) {
       read_spef -corner $corner $spef
     }
     eco_size_drivers
+    eco_split_wires BUFx6f_ASAP7_75t_L 50 eco_repeater_$round
     eco_part_inputs 0.85
     eco_clock_slew 55.0
     repair_timing -setup -setup_margin 5
