@@ -371,3 +371,17 @@ build's reports in the same way, and each fixes a case that failed there.
        buffers, so it stays listed.
      - Sign-off ``slack`` at the top (+10.2 ps) and ``make hier-timing``
        on the clean run (``llsc_release``).
+   * - C8
+     - Setup repair at global route takes buffers off long partition feeds
+       without holding the pin to its view's limit (``scan_in[33]`` into
+       P3 at 303.6 ps against 29.73 ps), and the cell ECO's repair_design,
+       which saw no wire on the extracted nets, mended it with BUFx2.
+       Two strip nets on the lower layers stayed at 403.6 and 342.9 ps
+       once it worked on placement estimates.
+     - serious
+     - The ECO's repair_design works on placement estimates with the
+       extracted wires read again after it, and each load that sizing
+       leaves over the limit gets a BUFx6f halfway along its net. Flat
+       timing still reads the feed 14.8 ps short, so it stays listed.
+     - ECO logs, sign-off ``electrical`` and ``slack`` at the top, and
+       ``make hier-timing`` on ``llsc_release_third``.

@@ -263,3 +263,21 @@ on the typical-only SRAM model are estimates.
      - 0
      - 0 beyond stock at both levels, 0 router markers
      - 31,358 top and 37,841 partition placed cells, 182,722 in all
+   * - `llsc_eco_feed <llsc_eco_feed.rst>`_, the ECO's repair on placement estimates, repeaters on resistive nets
+     - top
+     - probes and a trial of both ECO rounds on the clean run's routed database; two other attempts stopped
+     - +12.1 (top), -14.8 (flat, SS)
+     - 0
+     - +15.6
+     - 0
+     - 0 router markers
+     - 2 buffers on the P3 feed, 2 repeaters
+   * - `llsc_release_third <llsc_release_third.rst>`_, third clean ``make signoff``
+     - both
+     - both levels from an empty build to GDS and views in three invocations, both sign-offs with ``--record``, own checks
+     - +12.1 (top), +18.3 (partition)
+     - 0
+     - +15.6 (top, FF), +0.3 (partition)
+     - 0
+     - 0 beyond stock at both levels, 0 router markers
+     - 31,356 top and 37,841 partition placed cells, 182,720 in all

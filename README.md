@@ -13,22 +13,23 @@ core clock.
 ![routed top level of the clean run: the four partitions in the two arms of the L, the index macros and top cells in the hub](runs/llsc_route.png)
 
 **Status: partition signed off and released; top not signed off.** The RTL
-passes its testbench at both levels and is frozen. The clean `make signoff`
-of 2026-12-26 (record `llsc_release`, commit 8d2f2d2) built both levels from
-an empty build folder and ran both sign-offs and the project's own checks on
-that one build. The partition gives SIGNOFF PASS (28 checks) and passes
-`signoff run --release` (29 checks), so release 1.0 of `llsc_part` is that
-layout. The top gives `SIGNOFF OPEN llsc (not signed off)`: 28 checks pass,
-setup and hold included (+10.2 ps and +15.6 ps), and `lvs` is open on the
-wells `tool:` row alone, where sign-off reports n-wells without a tap along
-P1's centre line that the project's own wells check does not find. The top
-is therefore not signed off, its release run was not made (it fails any open
-item), and release 1.0 of `llsc` goes out from this build's database with
-that item listed. The run needed two invocations of `make signoff` in the
-same checkout, with three fixes between them (record `llsc_release`). Of
-the own checks, flat timing across the levels fails by 32.6 ps on one scan
-input path into P3 that sign-off passes at +10.2 ps through the partition's
-view; every other own check passes on this build. What is open stands in
+passes its testbench at both levels and is frozen. The third clean `make
+signoff` (record `llsc_release_third`, started 2026-12-26 19:25 at commit
+baebed3, last invocation at commit 33422c1) built both levels from an empty
+build folder and ran both sign-offs and the project's own checks on that one
+build, in three invocations in the same checkout. The partition gives
+SIGNOFF PASS (28 checks) on the same layout as release 1.0 of `llsc_part`
+(record `llsc_release`, which also passed `signoff run --release`). The top
+gives `SIGNOFF OPEN llsc (not signed off)`: 28 checks pass, setup and hold
+included (+12.1 ps and +15.6 ps), and `lvs` is open on the wells `tool:` row
+alone, where sign-off reports n-wells without a tap along P1's centre line
+that the project's own wells check does not find. The top is therefore not
+signed off, its release run was not made (it fails any open item), and
+release 1.0 of `llsc` goes out from this build's database with that item
+listed. Of the own checks, flat timing across the levels fails by 14.8 ps
+(-32.6 ps on the earlier clean run) on one scan input path into P3 that
+sign-off passes through the partition's view; the other own checks that
+have finished pass on this build (see the record). What is open stands in
 `signoff/pending` and under Open items.
 
 The RTL is frozen at commit d181070. After it, an RTL change needs a reason
@@ -36,12 +37,14 @@ from a report, a review or a failing test; none was needed since.
 
 ## Targets and results
 
-Every figure comes from the clean run (record `llsc_release`, commit
-8d2f2d2, 2026-12-26) unless its row names another run. Sign-off figures
-are from `signoff run --record` at each level (`runs/signoff.csv`), the
-others from the own checks that `make signoff` ran on the same build.
-Bench, coverage and mutant figures are from the sign-off runs on the RTL,
-which CI reruns on every commit.
+Every figure comes from the third clean run (record `llsc_release_third`,
+commits baebed3 to 33422c1, 2026-12-26 and 27) unless its row names another
+run. Its partition and the top up to detailed route are the same layouts as in
+the clean run `llsc_release` (commit 8d2f2d2), so rows measured only there are
+marked so. Sign-off figures are from `signoff run --record` at each level
+(`runs/signoff.csv`), the others from the own checks that `make signoff` ran
+on the same build. Bench, coverage and mutant figures are from the sign-off
+runs on the RTL, which CI reruns on every commit.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -50,33 +53,33 @@ which CI reruns on every commit.
 | merge bursts (2,0), (3,0,0), 16 then 15 empty | 1,000 ticks per 1,000 cycles | 1,000 each | bench `burst` |
 | partition setup, every mode | slack at least 0 at 889 ps, SS | +18.3 ps | sign-off `slack` |
 | partition hold, every mode | slack at least 0, SS and FF | +0.3 ps at SS (`scan_in[7]`, an input budget path), +2.6 ps at FF; inside the partition +34.6 ps | sign-off `slack` |
-| top setup, every mode | slack at least 0 | +10.2 ps at SS in `func` and `mbist` (`scan_in[33]` to P3) | sign-off `slack` |
-| top hold, every mode, SS and FF | slack at least 0 | +26.1 ps at SS, +15.6 ps at FF | sign-off `slack` |
-| flat timing across the levels | slack at least 0 | setup -32.6 ps at SS in `func` (one endpoint, `scan_in[33]` into P3 through two of its hold buffers; sign-off reads +10.2 ps there through the partition view) and `mbist`; hold +33.0 ps at SS, +11.6 ps at FF | `make hier-timing` |
+| top setup, every mode | slack at least 0 | +12.1 ps at SS in `func` and `mbist` (`head_tag[0]` to `reprice_data[58]`) | sign-off `slack` |
+| top hold, every mode, SS and FF | slack at least 0 | +26.0 ps at SS, +15.6 ps at FF | sign-off `slack` |
+| flat timing across the levels | slack at least 0 | setup -14.8 ps at SS in `func` and `mbist` (one endpoint, `scan_in[33]` into P3 through two of its hold buffers; sign-off passes it through the partition view); hold +33.4 ps at SS, +11.6 ps at FF | `make hier-timing` |
 | slew at the partitions' input pins (flat) | at most the same first cells' slew in the partition alone | every pin within; `clk` 42.6 ps against 58.59 ps at SS, 38.7 ps against 40.98 ps at FF | `make hier-timing` |
 | core-clock skew across the hierarchy | at most 100 ps | 93.2 ps at SS, 62.6 ps at FF | `make hier-skew` |
 | top clock-pin slew at TT, port skew | at most 60 ps, 44.45 ps | worst clock slew 46.1 ps; port skew 31.4 ps | sign-off `clocks` |
 | partition clock skew and port skew | as sign-off sets | 34.0 ps, 10.7 ps | sign-off `clocks` |
-| SLVT share | at most 35% | 17.1% of all 182,722 instances | `make vt-share` |
+| SLVT share | at most 35% | 17.1% of all 182,720 instances | `make vt-share` |
 | static IR drop, partition | 0.5% share | 0.245% VDD, 0.257% VSS | sign-off `ir` |
 | static IR drop, top | 1.9% share | 1.23% VDD, 1.03% VSS, worst at P1's and P2's supply pins | sign-off `ir` |
 | IR drop summed over the levels | 2.4% at virus power (3% at 1.25 times) | 1.48% VDD, 1.29% VSS | `make hier-ir` |
 | IR at power-virus activity, maps | shares as above | partition 0.256% VDD, 0.257% VSS at the accumulator macros; top 0.934% VDD at P1's pins, 0.780% VSS at P2's; every pin annotated, every region within its share, no strap added | `make ir-maps` |
 | partition utilization | 52% | 51.3% | sign-off `placement` |
 | channels between partitions | at most 12 um | 11.98 um | `make floorplan-final` |
-| top congestion | no overflow | 0 overflow at global route; 0 router markers after detailed route and after each ECO round | flow logs |
+| top congestion | no overflow | 0 overflow at global route; 0 router markers after detailed route and after each ECO round; no slew or capacitance miss after the ECO | flow logs |
 | scan | 8 balanced chains a level | partition 8 x 623 to 624, top 8 x 808 to 809; shift simulation of all 40 chains (26,418 flops) passes | `make scan-sim-top` |
 | memory BIST on the final netlists | under 50,000 cycles | partition, all backgrounds: 40,967; index pair, solid: 40,984; each fault case fails as it must | `make bist-sim-part bist-sim-top` |
 | no unknown control output after reset | Icarus four-state run | passes on the RTL and on the clean run's top netlist (236 cycles) | `make xsim-top` |
 | DRC, LVS, routing, partition | no marker beyond a stock block's | DRC 0 beyond stock, LVS 7 of 7, router 0 | sign-off |
-| DRC, LVS, routing, top | as above | DRC 0 beyond stock, router 0, no open or short; LVS passes every item but wells, a `tool:` row, where `make wells-check` passes | sign-off, `make wells-check` |
+| DRC, LVS, routing, top | as above | DRC 0 beyond stock, router 0, no open or short; LVS passes every item but wells, a `tool:` row (1,112 n-wells), where `make wells-check` passes (2,796 n-wells) | sign-off, `make wells-check` |
 | hand-off views read back | every view | pass, 14 of 14: LEF of both levels, Liberty at SS, TT and FF, netlist with SPEF and SDC in nine sessions (setup +12.1 ps, hold +22.2 ps in `func` at SS), GDS with an empty notch; each damaged view fails | `make views-check` |
 | mutants | 85% of 30, 70% of 20 | partition 90%, 90%; top 86.7%, 95% | sign-off `mutants` |
 | coverage | 90% lines and branches | partition 99.57%, 99.48%; top 99.57%, 99.29% | sign-off `coverage` |
 | gatesim on the final netlists | every run from random starts | partition 24 of 24; top 24 of 24 | sign-off `gatesim` |
 
-Placed instances, fill and taps left out: 37,841 in the partition and 31,358
-standard cells at the top, 182,722 in all with the four copies. The
+Placed instances, fill and taps left out: 37,841 in the partition and 31,356
+standard cells at the top, 182,720 in all with the four copies. The
 specification estimated about 116,000 (25,000 a partition and 16,000 at the
 top); the partition's hold buffers on scan paths and the top's 1,165 hold
 buffers at its clock stage, with the scan, clock-tree and repair buffers at
@@ -150,11 +153,11 @@ Python 3 with pytest, and rumur for `make model`.
 
 | item | state |
 |---|---|
-| flat timing | setup -32.6 ps at SS in `func` and `mbist` on `scan_in[33]` into P3's `scan_in[1]`, through the five BUFx2 that the cell ECO's second round put on the feed and two hold buffers inside P3; sign-off passes it at +10.2 ps through the view, whose setup arc on that pin is about 8 ps short of the flat path's. A stronger feed needs another ECO round and top sign-off |
-| top LVS, wells | a `tool:` row: sign-off reports 1,112 n-wells without a tap along P1's centre line (x = 183.18 um) on the clean run, as on every earlier build, while P0, the same GDS cell in the same orientation, reports none, and the partition passes alone. Tried again with signoff 1.6d on the fourth build (1,116) and on the clean run. `make wells-check` stands in and passes. The top can reach SIGNOFF OPEN only, and no top release run was made |
-| clean `make signoff` in one piece | the clean run needed two invocations in the same checkout, with three fixes pulled between them (record `llsc_release`): a Vt-swap step after the cell ECO, the top Liberty view's clock port arrival under the installed OpenROAD, and the flat check's pin-slew comparison. The partition's layout was not touched by them |
+| flat timing | setup -14.8 ps at SS in `func` and `mbist` on `scan_in[33]` into P3's `scan_in[1]` and two hold buffers inside P3 (record `llsc_eco_feed`). The cell ECO now buffers the feed on placement estimates (a BUFx16f and a BUFx4f in place of five BUFx2), but the BUFx4f takes 141.3 ps on a wire longer than its estimate, and flat timing launches the path 16 ps later than sign-off through the view, whose setup arc on that pin is about 8 ps short. Sign-off passes it. A stage that sizes top cells from flat timing on the routed database is not written yet |
+| top LVS, wells | a `tool:` row: sign-off reports 1,112 n-wells without a tap along P1's centre line (x = 183.18 um) on both clean runs, as on every earlier build, while P0, the same GDS cell in the same orientation, reports none, and the partition passes alone. Tried again with signoff 1.6d on the fourth build (1,116) and on both clean runs (1,112 each); its message now adds the hint "fill every row", which is not yet examined. `make wells-check` stands in and passes. The top can reach SIGNOFF OPEN only, and no top release run was made |
+| clean `make signoff` in one piece | the third clean run needed three invocations in the same checkout (record `llsc_release_third`): a second slew repair at global route slowed the stage's last hold repair to 3 minutes a buffer and was taken out, and a trial of the new ECO left two strip nets over the slew limit, which the repeater step now mends. The partition's layout was not touched by them, nor was the top's up to detailed route |
 | own checks under `make signoff` | the IR sum ran before the top's sign-off report existed and failed to read it; it was run again on the same build after the sign-off (pass). `make signoff` now runs it last |
-| cell ECO's repair_design | its buffers are sized before their wires exist, so the second round can lose setup that only the extraction after it shows (-10.1 ps on the clean run). The Vt-swap step after it recovers it by swaps alone; a round that needs a stronger cell would miss |
+| cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds |
 | partition input hold at sign-off | +0.3 ps at SS on `scan_in[7]`, an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver |
 | clock trim at global route | each trim leaves the partition pins later and the top's roots follow; it converges, but the cause is not found |
 | L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
