@@ -63,14 +63,14 @@ runs on the RTL, which CI reruns on every commit.
 | SLVT share | at most 35% | 17.1% of all 182,720 instances | `make vt-share` |
 | static IR drop, partition | 0.5% share | 0.245% VDD, 0.257% VSS | sign-off `ir` |
 | static IR drop, top | 1.9% share | 1.23% VDD, 1.03% VSS, worst at P1's and P2's supply pins | sign-off `ir` |
-| IR drop summed over the levels | 2.4% at virus power (3% at 1.25 times) | 1.48% VDD, 1.29% VSS | `make hier-ir` |
-| IR at power-virus activity, maps | shares as above | partition 0.256% VDD, 0.257% VSS at the accumulator macros; top 0.934% VDD at P1's pins, 0.780% VSS at P2's; every pin annotated, every region within its share, no strap added | `make ir-maps` |
+| IR drop summed over the levels | 2.4% at virus power (3% at 1.25 times) | 1.48% VDD, 1.29% VSS | `make hier-ir` on `llsc_release` |
+| IR at power-virus activity, maps | shares as above | partition 0.256% VDD, 0.257% VSS at the accumulator macros; top 0.934% VDD at P1's pins, 0.780% VSS at P2's; every pin annotated, every region within its share, no strap added | `make ir-maps` on `llsc_release` |
 | partition utilization | 52% | 51.3% | sign-off `placement` |
 | channels between partitions | at most 12 um | 11.98 um | `make floorplan-final` |
 | top congestion | no overflow | 0 overflow at global route; 0 router markers after detailed route and after each ECO round; no slew or capacitance miss after the ECO | flow logs |
 | scan | 8 balanced chains a level | partition 8 x 623 to 624, top 8 x 808 to 809; shift simulation of all 40 chains (26,418 flops) passes | `make scan-sim-top` |
 | memory BIST on the final netlists | under 50,000 cycles | partition, all backgrounds: 40,967; index pair, solid: 40,984; each fault case fails as it must | `make bist-sim-part bist-sim-top` |
-| no unknown control output after reset | Icarus four-state run | passes on the RTL and on the clean run's top netlist (236 cycles) | `make xsim-top` |
+| no unknown control output after reset | Icarus four-state run | passes on the RTL and on the top netlist (236 cycles) | `make xsim-top` on `llsc_release` |
 | DRC, LVS, routing, partition | no marker beyond a stock block's | DRC 0 beyond stock, LVS 7 of 7, router 0 | sign-off |
 | DRC, LVS, routing, top | as above | DRC 0 beyond stock, router 0, no open or short; LVS passes every item but wells, a `tool:` row (1,112 n-wells), where `make wells-check` passes (2,796 n-wells) | sign-off, `make wells-check` |
 | hand-off views read back | every view | pass, 14 of 14: LEF of both levels, Liberty at SS, TT and FF, netlist with SPEF and SDC in nine sessions (setup +12.1 ps, hold +22.2 ps in `func` at SS), GDS with an empty notch; each damaged view fails | `make views-check` |
