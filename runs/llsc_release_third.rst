@@ -139,7 +139,9 @@ case ran in the same invocation and failed as it must.
      - PASS: 14 of 14; setup +12.1 ps and hold +22.2 ps in ``func`` at SS through the views
    * - wells
      - PASS: 2,796 n-wells at the top, 300 in the partition, none without a tap
-   * - four-state reset run, IR at power-virus activity, IR summed over the levels
+   * - four-state reset run
+     - PASS: RTL and top netlist, 236 cycles
+   * - IR at power-virus activity, IR summed over the levels
      - still running when this record was written (see the README)
 
 The flat miss is the feed of record ``llsc_eco_feed``::

@@ -70,7 +70,7 @@ runs on the RTL, which CI reruns on every commit.
 | top congestion | no overflow | 0 overflow at global route; 0 router markers after detailed route and after each ECO round; no slew or capacitance miss after the ECO | flow logs |
 | scan | 8 balanced chains a level | partition 8 x 623 to 624, top 8 x 808 to 809; shift simulation of all 40 chains (26,418 flops) passes | `make scan-sim-top` |
 | memory BIST on the final netlists | under 50,000 cycles | partition, all backgrounds: 40,967; index pair, solid: 40,984; each fault case fails as it must | `make bist-sim-part bist-sim-top` |
-| no unknown control output after reset | Icarus four-state run | passes on the RTL and on the top netlist (236 cycles) | `make xsim-top` on `llsc_release` |
+| no unknown control output after reset | Icarus four-state run | passes on the RTL and on the top netlist (236 cycles) | `make xsim-top` |
 | DRC, LVS, routing, partition | no marker beyond a stock block's | DRC 0 beyond stock, LVS 7 of 7, router 0 | sign-off |
 | DRC, LVS, routing, top | as above | DRC 0 beyond stock, router 0, no open or short; LVS passes every item but wells, a `tool:` row (1,112 n-wells), where `make wells-check` passes (2,796 n-wells) | sign-off, `make wells-check` |
 | hand-off views read back | every view | pass, 14 of 14: LEF of both levels, Liberty at SS, TT and FF, netlist with SPEF and SDC in nine sessions (setup +12.1 ps, hold +22.2 ps in `func` at SS), GDS with an empty notch; each damaged view fails | `make views-check` |
