@@ -21,6 +21,17 @@ sub-banks, and consecutive moves and betas are bitwise complements::
 A lane's move and beta registers toggle 4,096 times in the window, once a
 cycle. The run is zero-delay, so glitches are not counted.
 
+Third clean run
+---------------
+
+``make ir-maps`` ran on the final layouts of the third clean ``make signoff`` (record
+``llsc_release_third``, commit 33422c1), and the pictures in this folder come from that run. Every
+pin was annotated at both levels. The partition read 1.79 mV (0.256%) on VDD and 1.80 mV (0.257%)
+on VSS at the accumulator macro ``g_bank[3]``, and the top, at 233.91 mW (cells 14.62, macros 10.00,
+partitions 209.29), read 6.54 mV (0.934%) on VDD at ``u_part1``'s pins and 5.46 mV (0.780%) on VSS
+at ``u_part2``'s, against shares of 0.5% and 1.9%. The figures below from the fourth build differ
+from these by under 0.001 points.
+
 Fourth top build
 ----------------
 
@@ -28,7 +39,7 @@ Fourth top build
 ``llsc_route_fourth``, scripts of commit 2d07206) and the third partition
 layout, whose grid is the one the scripts build now (M7 0.544 um on 2.7 um,
 M8 and M9 2 um on 6 um). Every pin of every copy was annotated (127,885 of
-127,885 a copy), and the pictures in this folder come from this run.
+127,885 a copy).
 
 .. list-table::
    :header-rows: 1

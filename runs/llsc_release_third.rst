@@ -26,7 +26,7 @@ Runs
      - partition ``signoff run --record``: SIGNOFF PASS, 28 checks; top global and detailed route,
        the same as the clean run ``llsc_release``. Stopped at the start of the ECO, whose trial had
        left two strip nets over the slew limit
-   * - from 22:07
+   * - 22:07 to 01:20
      - 33422c1
      - partition sign-off again (SIGNOFF PASS, 28 checks, same figures), top ECO to GDS and views,
        top sign-off, own checks
@@ -141,8 +141,11 @@ case ran in the same invocation and failed as it must.
      - PASS: 2,796 n-wells at the top, 300 in the partition, none without a tap
    * - four-state reset run
      - PASS: RTL and top netlist, 236 cycles
-   * - IR at power-virus activity, IR summed over the levels
-     - still running when this record was written (see the README)
+   * - IR at power-virus activity (``make ir-maps``)
+     - PASS: partition 0.256% VDD, 0.257% VSS; top 0.934% VDD at P1's pins, 0.780% VSS at P2's;
+       every pin annotated at both levels
+   * - IR summed over the levels (``make hier-ir``, after both sign-offs)
+     - PASS: 1.48% VDD, 1.29% VSS against 2.4%
 
 The flat miss is the feed of record ``llsc_eco_feed``::
 
@@ -162,4 +165,5 @@ Not done
 
 * The top's release run: ``--release`` fails any open item, and the wells row is open.
 * The flat miss is not fixed (record ``llsc_eco_feed``).
-* ``make signoff`` did not run in one invocation (above).
+* ``make signoff`` did not run in one invocation (above). The last invocation ended with exit
+  status 2, from the flat check alone.
