@@ -145,14 +145,23 @@ proc eco_stronger_cells {cell} {
   return [lmap candidate [lsort -real -index 0 $stronger] {lindex $candidate 1}]
 }
 
+# Pins that report_check_types lists as violating the given limits
+proc eco_violators {args} {
+  tee -quiet -variable report [list report_check_types {*}$args -violators]
+  set pins {}
+  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report] {
+    lappend pins $name
+  }
+  return $pins
+}
+
 # Drivers that repair_design leaves over the slew or capacitance limit get the next stronger cell of
 # their flavour until they meet it. repair_design judges a net by its placement estimate, which can
 # fall well short of the routed wire, so a weak driver on a long net slips through.
 proc eco_size_drivers {} {
   set sized {}
   set left {}
-  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
-  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report] {
+  foreach name [eco_violators -max_slew -max_capacitance] {
     set pin [get_pins $name]
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -162,8 +171,7 @@ proc eco_size_drivers {} {
     set stronger [eco_stronger_cells $cell]
     foreach candidate $stronger {
       replace_cell $inst $candidate
-      tee -quiet -variable check {report_check_types -max_slew -max_capacitance -violators}
-      if {![regexp -line "^[get_full_name $pin]\\s" $check]} {
+      if {[get_full_name $pin] ni [eco_violators -max_slew -max_capacitance]} {
         break
       }
     }
@@ -186,8 +194,7 @@ proc eco_split_wires {cell min_length_um prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split {}
-  tee -quiet -variable report {report_check_types -max_slew -violators}
-  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report] {
+  foreach name [eco_violators -max_slew] {
     set pin [get_pins $name]
     if {[get_property $pin direction] ne "input"} {
       continue
