@@ -167,3 +167,7 @@ Not done
 * The flat miss is not fixed (record ``llsc_eco_feed``).
 * ``make signoff`` did not run in one invocation (above). The last invocation ended with exit
   status 2, from the flat check alone.
+* After the run, commit acbf3ab moved the ECO's violator parsing into one procedure. The ECO stage's
+  inputs therefore changed, so ``make`` at a later commit runs the ECO again. A probe of round 1 on
+  the same swapped database printed the same repairs, sizes and slacks as this run; the whole stage
+  was not run again.
