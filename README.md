@@ -161,7 +161,7 @@ Python 3 with pytest, and rumur for `make model`.
 | partition input hold at sign-off | +0.3 ps at SS on `scan_in[7]`, an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver |
 | clock trim at global route | each trim leaves the partition pins later and the top's roots follow; it converges, but the cause is not found |
 | L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
-| CI time | 9 min 8 s (`make test` 9 min 6 s) from a clean clone of commit f8fa73c with an empty HOME on an otherwise idle machine, within the 20-minute aim (11 min 45 s at 04cc62d with other jobs running) |
+| CI time | 9 min 48 s (`make test` 9 min 45 s) from a clean clone of commit c259533 with an empty HOME on an otherwise idle machine, within the 20-minute aim (9 min 8 s at f8fa73c; 12 min 10 s at dc12a3f beside an ECO probe) |
 | mutant survivors | top: four survivors that the ports cannot show (two partition BIST busy flags while the index engine runs longer, a sub-bank compare chunk that needs a macro fault, the index engine's start guard) and one equivalent control mutant; partition: five, listed in earlier records |
 | BIST with all backgrounds on the index pair | 286,720 cycles, not simulated |
 | four-state simulation | Icarus 13 does not compile the RTL's variable part-selects of packed arrays, so the reset check runs on Yosys's elaboration of the RTL and on the top netlist |
