@@ -162,6 +162,10 @@ proc eco_size_drivers {} {
   set sized {}
   set left {}
   foreach name [eco_violators -max_slew -max_capacitance] {
+    # A load pin cleared by its driver's earlier sizing
+    if {$name ni [eco_violators -max_slew -max_capacitance]} {
+      continue
+    }
     set pin [get_pins $name]
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -171,7 +175,8 @@ proc eco_size_drivers {} {
     set stronger [eco_stronger_cells $cell]
     foreach candidate $stronger {
       replace_cell $inst $candidate
-      if {[get_full_name $pin] ni [eco_violators -max_slew -max_capacitance]} {
+      # The violator may be a load pin, so the loop asks for it, not for the driver.
+      if {$name ni [eco_violators -max_slew -max_capacitance]} {
         break
       }
     }

@@ -4,6 +4,7 @@
 source flow/llsc/setup.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_route.tcl
+source flow/llsc/eco_margin.tcl
 read_top
 set reports $build/reports
 
@@ -141,6 +142,7 @@ switch $::env(ECO_STEP) {
     set ::clock_tree_built 1
     read_sdc sdc/llsc/flow.sdc
     set_propagated_clock [all_clocks]
+    partition_view_margin
     foreach corner {ss ff} {
       read_spef -corner $corner $spef
     }

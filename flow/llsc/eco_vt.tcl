@@ -5,6 +5,7 @@
 
 source flow/llsc/setup.tcl
 source flow/lib/eco.tcl
+source flow/llsc/eco_margin.tcl
 read_top
 read_db $build/eco.odb
 kit_settings
@@ -14,6 +15,7 @@ switch $::env(ECO_STEP) {
     set ::clock_tree_built 1
     read_sdc sdc/llsc/flow.sdc
     set_propagated_clock [all_clocks]
+    partition_view_margin
     eco_find_swaps $build/eco.spef 8 $build/eco_vt_swaps.txt
   }
   apply {
