@@ -170,7 +170,9 @@ switch $::env(ECO_STEP) {
     eco_split_wires BUFx6f_ASAP7_75t_L 50 eco_repeater_$round
     eco_part_inputs 0.85
     eco_clock_slew 55.0
-    repair_timing -setup -setup_margin 5
+    # Buffer removal on these nets stopped the global router (GRT-0703) in a trial of this ECO, so the
+    # setup repair sizes and swaps threshold voltages only.
+    repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup
 
     # hold, with the margin that sign-off's extraction leaves at the partition
     unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
