@@ -157,10 +157,13 @@ proc eco_violators {args} {
 
 # Drivers that repair_design leaves over the slew or capacitance limit get the next stronger cell of
 # their flavour until they meet it. repair_design judges a net by its placement estimate, which can
-# fall well short of the routed wire, so a weak driver on a long net slips through.
+# fall well short of the routed wire, so a weak driver on a long net slips through. Where a size step
+# gains under 2% of the pin's slew, the wire sets the slew, so the step is taken back and the pin is
+# left to the repeater step (a trial climbed a BUFx3 to BUFx24 on such a net).
 proc eco_size_drivers {} {
   set sized {}
   set left {}
+  set wired {}
   foreach name [eco_violators -max_slew -max_capacitance] {
     # A load pin cleared by its driver's earlier sizing
     if {$name ni [eco_violators -max_slew -max_capacitance]} {
@@ -173,20 +176,35 @@ proc eco_size_drivers {} {
     set inst [get_cells -of_objects $pin]
     set cell [get_lib_cells -of_objects $inst]
     set stronger [eco_stronger_cells $cell]
+    if {[llength $stronger] == 0} {
+      lappend left [get_full_name $inst]
+      continue
+    }
+    set slew [get_property [get_pins $name] slew_max]
     foreach candidate $stronger {
+      set previous [get_name [get_lib_cells -of_objects $inst]]
       replace_cell $inst $candidate
       # The violator may be a load pin, so the loop asks for it, not for the driver.
       if {$name ni [eco_violators -max_slew -max_capacitance]} {
         break
       }
+      set next [get_property [get_pins $name] slew_max]
+      if {$next > 0.98 * $slew} {
+        replace_cell $inst $previous
+        lappend wired [format "%s (%.1f ps)" $name $next]
+        break
+      }
+      set slew $next
     }
-    if {[llength $stronger] == 0} {
-      lappend left [get_full_name $inst]
-    } else {
-      lappend sized "[get_full_name $inst] [get_name $cell] -> [get_name [get_lib_cells -of_objects $inst]]"
+    set now [get_name [get_lib_cells -of_objects $inst]]
+    if {$now ne [get_name $cell]} {
+      lappend sized "[get_full_name $inst] [get_name $cell] -> $now"
     }
   }
   puts "eco route: [llength $sized] drivers sized up: [join $sized {, }]"
+  if {[llength $wired] > 0} {
+    puts "eco route: sizing no longer helps at [join $wired {, }]"
+  }
   if {[llength $left] > 0} {
     puts "eco route: no stronger cell for [join $left {, }]"
   }
