@@ -107,16 +107,17 @@ OWN_CHECKS := vt-share floorplan-final scan-sim-part scan-sim-part-fault scan-si
 
 .PHONY: signoff signoff-part signoff-top own-checks vt-share vt-share-fault floorplan-final wells-check wells-check-fault
 
-# The partition's sign-off run goes beside the top's flow, and the top's beside the own checks. The IR
-# sum reads both sign-off reports, so it comes last. A failed part lets the rest go on, and the target
-# fails at the end. SIGNOFF_FLAGS=--record records both runs.
+# The partition's sign-off run goes beside the top's flow, and the top's beside the own checks, two of
+# which run at a time (the third clean run spent 70 minutes on them, one at a time, after the top's
+# sign-off had ended). The IR sum reads both sign-off reports, so it comes last. A failed part lets
+# the rest go on, and the target fails at the end. SIGNOFF_FLAGS=--record records both runs.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; \
 	$(MAKE) -k part-gds part-views part-sources || status=1; \
 	$(MAKE) -k -j 2 signoff-part top-gds top-views || status=1; \
-	$(MAKE) -k -j 2 signoff-top own-checks || status=1; \
+	$(MAKE) -k -j 3 signoff-top own-checks || status=1; \
 	$(MAKE) -k hier-ir || status=1; \
 	exit $$status
 
