@@ -385,3 +385,18 @@ build's reports in the same way, and each fixes a case that failed there.
        timing still reads the feed 14.8 ps short, so it stays listed.
      - ECO logs, sign-off ``electrical`` and ``slack`` at the top, and
        ``make hier-timing`` on ``llsc_release_third``.
+   * - C9
+     - The top's flow times the partitions through their views, which read
+       20.8 to 48.6 ps more slack than flat timing at the partition inputs
+       (38.2 to 48.6 ps on the scan inputs). The ECO's setup repair worked
+       to 5 ps through the views, and flat timing failed by 14.8 ps on
+       ``u_part3/scan_in[1]`` (+33.8 ps through the view).
+     - serious
+     - The ECO's setup repair and its last Vt pass time partition captures
+       with 50 ps more setup uncertainty at the partitions' clock pins;
+       the repair sizes and swaps only, since its buffer removal stopped
+       the global router (GRT-0703). Driver sizing now follows a load-pin
+       miss and takes back a step that gains under 2% of the slew.
+     - ``make hier-timing`` on a trial of the ECO on the third clean run's
+       routed database and on the fourth clean run (``llsc_view_margin``,
+       ``llsc_release_fourth``).
