@@ -281,3 +281,12 @@ on the typical-only SRAM model are estimates.
      - 0
      - 0 beyond stock at both levels, 0 router markers
      - 31,356 top and 37,841 partition placed cells, 182,720 in all
+   * - `llsc_view_margin <llsc_view_margin.rst>`_, the ECO's setup margin for the partition views
+     - top
+     - trial of the whole ECO on the third clean run's routed database, flat timing, sign-off timing
+     - +12.1 (top), +8.5 (flat, SS)
+     - 0
+     - +15.6 (top, FF), +11.6 (flat, FF)
+     - 0
+     - 0 router markers
+     - ECO: 3 size-ups, 7 Vt swaps, 7 hold buffers, 2 repeaters
