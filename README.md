@@ -154,7 +154,7 @@ Python 3 with pytest, and rumur for `make model`.
 | item | state |
 |---|---|
 | flat timing | setup -14.8 ps at SS in `func` and `mbist` on `scan_in[33]` into P3's `scan_in[1]` and two hold buffers inside P3 (record `llsc_eco_feed`). The cell ECO now buffers the feed on placement estimates (a BUFx16f and a BUFx4f in place of five BUFx2), but the BUFx4f takes 141.3 ps on a wire longer than its estimate, and flat timing launches the path 16 ps later than sign-off through the view, whose setup arc on that pin is about 8 ps short. Sign-off passes it. A stage that sizes top cells from flat timing on the routed database is not written yet |
-| top LVS, wells | a `tool:` row: sign-off reports 1,112 n-wells without a tap along P1's centre line (x = 183.18 um) on both clean runs, as on every earlier build, while P0, the same GDS cell in the same orientation, reports none, and the partition passes alone. Tried again with signoff 1.6d on the fourth build (1,116) and on both clean runs (1,112 each); its message now adds the hint "fill every row", which is not yet examined. `make wells-check` stands in and passes. The top can reach SIGNOFF OPEN only, and no top release run was made |
+| top LVS, wells | a `tool:` row: sign-off reports 1,112 n-wells without a tap along P1's centre line (x = 183.18 um) on both clean runs, as on every earlier build, while P0, the same GDS cell in the same orientation, reports none, and the partition passes alone. Tried again with signoff 1.6d on the fourth build (1,116) and on both clean runs (1,112 each). The message's hint "fill every row" has been in it since the second build and stands in the partition's passing line too; the top's 3,195 rows are filled end to end (0 um unfilled, read from the third clean run's final DEF with a probe script that is not part of the flow). `make wells-check` stands in and passes. The top can reach SIGNOFF OPEN only, and no top release run was made |
 | clean `make signoff` in one piece | the third clean run needed three invocations in the same checkout (record `llsc_release_third`): a second slew repair at global route slowed the stage's last hold repair to 3 minutes a buffer and was taken out, and a trial of the new ECO left two strip nets over the slew limit, which the repeater step now mends. The partition's layout was not touched by them, nor was the top's up to detailed route |
 | own checks under `make signoff` | on the earlier clean run the IR sum ran before the top's sign-off report existed; `make signoff` now runs it last, and on the third clean run it read both reports and passed |
 | cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The driver sizing stops after one size whenever the miss is at a load pin, since it then looks for the driver's own pin in the report; the repeater step covers the long nets that this leaves; it is left as it is, since a change needs another ECO run and top sign-off |
