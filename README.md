@@ -101,16 +101,11 @@ sign-off run has its own output folder and thread count (`BENCH_THREADS`,
 part that fails prints the tail of its log, and `make test` fails once the
 other parts have finished.
 
-Run one after another, the parts took 24 minutes at commit a9bba63 from a
-clean clone with an empty HOME on an otherwise idle machine. Side by side,
-from a clean clone of commit 157b65a with this Makefile and an empty HOME,
-they took 21 min 22 s on 7 of the 15 cores while place-and-route runs kept
-the machine busy (load average about 25). The partition's global placement
-(12 minutes) and the mutants (17.5 minutes) took longest there. From a clean
-clone of commit f02c341 with an empty HOME, `.ci/run` passed in 11 min 49 s on
-10 of the 15 cores, with one other place-and-route job on the machine, within
-the 20 minutes that CI aims at. It has not been timed on a wholly idle
-machine.
+Run one after another, the parts took 24 minutes at commit a9bba63. Side by
+side, `.ci/run` from a clean clone of commit c259533 with an empty HOME
+passed in 9 min 48 s on an otherwise idle machine, and from a clean clone of
+commit 8700749 in 10 min 34 s beside a place-and-route run on four cores,
+within the 20 minutes that CI aims at.
 
 | target | what it does |
 |---|---|
@@ -157,11 +152,11 @@ Python 3 with pytest, and rumur for `make model`.
 | top LVS, wells | a `tool:` row: sign-off reports 1,112 n-wells without a tap along P1's centre line (x = 183.18 um) on both clean runs, as on every earlier build, while P0, the same GDS cell in the same orientation, reports none, and the partition passes alone. Tried again with signoff 1.6d on the fourth build (1,116) and on both clean runs (1,112 each). The message's hint "fill every row" has been in it since the second build and stands in the partition's passing line too; the top's 3,195 rows are filled end to end (0 um unfilled, read from the third clean run's final DEF with a probe script that is not part of the flow). `make wells-check` stands in and passes. The top can reach SIGNOFF OPEN only, and no top release run was made |
 | clean `make signoff` in one piece | the third clean run needed three invocations in the same checkout (record `llsc_release_third`): a second slew repair at global route slowed the stage's last hold repair to 3 minutes a buffer and was taken out, and a trial of the new ECO left two strip nets over the slew limit, which the repeater step now mends. The partition's layout was not touched by them, nor was the top's up to detailed route |
 | own checks under `make signoff` | on the earlier clean run the IR sum ran before the top's sign-off report existed; `make signoff` now runs it last, and on the third clean run it read both reports and passed |
-| cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The driver sizing stops after one size whenever the miss is at a load pin, since it then looks for the driver's own pin in the report; the repeater step covers the long nets that this leaves; it is left as it is, since a change needs another ECO run and top sign-off |
+| cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The ECO's setup repair sizes and swaps threshold voltages only, since its buffer removal stopped the global router (GRT-0703) in a trial; a path that needs a new buffer after the route goes back upstream (record `llsc_view_margin`) |
 | partition input hold at sign-off | +0.3 ps at SS on `scan_in[7]`, an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver |
 | clock trim at global route | each trim leaves the partition pins later and the top's roots follow; it converges, but the cause is not found |
 | L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
-| CI time | 9 min 48 s (`make test` 9 min 45 s) from a clean clone of commit c259533 with an empty HOME on an otherwise idle machine, within the 20-minute aim (9 min 8 s at f8fa73c; 12 min 10 s at dc12a3f beside an ECO probe) |
+| CI time | 9 min 48 s from a clean clone of commit c259533 with an empty HOME on an otherwise idle machine, and 10 min 34 s at 8700749 beside a place-and-route run, within the 20-minute aim |
 | mutant survivors | top: four survivors that the ports cannot show (two partition BIST busy flags while the index engine runs longer, a sub-bank compare chunk that needs a macro fault, the index engine's start guard) and one equivalent control mutant; partition: five, listed in earlier records |
 | BIST with all backgrounds on the index pair | 286,720 cycles, not simulated |
 | four-state simulation | Icarus 13 does not compile the RTL's variable part-selects of packed arrays, so the reset check runs on Yosys's elaboration of the RTL and on the top netlist |
