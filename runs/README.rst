@@ -290,3 +290,12 @@ on the typical-only SRAM model are estimates.
      - 0
      - 0 router markers
      - ECO: 3 size-ups, 7 Vt swaps, 7 hold buffers, 2 repeaters
+   * - `llsc_release_fourth <llsc_release_fourth.rst>`_, fourth clean ``make signoff``, one invocation
+     - both
+     - both levels from an empty build to GDS and views, both sign-offs with ``--record``, the partition's ``--release``, own checks
+     - +12.1 (top), +18.3 (partition), +8.5 (flat, SS)
+     - 0
+     - +15.6 (top, FF), +0.3 (partition)
+     - 0
+     - 0 beyond stock at both levels, 0 router markers
+     - 31,356 top and 37,841 partition placed cells, 182,720 in all

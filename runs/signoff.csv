@@ -15,7 +15,7 @@ llsc,bench_toggle_update_bits,384
 llsc,bench_toggle_value_bits,384
 llsc,bench_workload_end_ns,13972
 llsc,bench_workload_start_ns,10331
-llsc,cell_area_um2,5003.71
+llsc,cell_area_um2,5003.89
 llsc,core_area_um2,168460
 llsc,die_area_um2,170260
 llsc,excepted_endpoints,1076
@@ -27,7 +27,7 @@ llsc,power_mw,300.754
 llsc,setup_slack_ns,0.012144
 llsc,synth_cells,20437
 llsc,timed_endpoints,40929
-llsc,wire_length_um,310217
+llsc,wire_length_um,310194
 llsc_part,bench_bist_cycles,41100
 llsc_part,bench_burst_16_15_ticks_per_kcycle,1000
 llsc_part,bench_burst_2_0_ticks_per_kcycle,1000

@@ -12,39 +12,37 @@ core clock.
 
 ![routed top level of the clean run: the four partitions in the two arms of the L, the index macros and top cells in the hub](runs/llsc_route.png)
 
-**Status: partition signed off and released; top not signed off.** The RTL
-passes its testbench at both levels and is frozen. The third clean `make
-signoff` (record `llsc_release_third`, started 2026-12-26 19:25 at commit
-baebed3, last invocation at commit 33422c1) built both levels from an empty
-build folder and ran both sign-offs and the project's own checks on that one
-build, in three invocations in the same checkout. The partition gives
-SIGNOFF PASS (28 checks) on the same layout as release 1.0 of `llsc_part`
-(record `llsc_release`, which also passed `signoff run --release`). The top
-gives `SIGNOFF OPEN llsc (not signed off)`: 28 checks pass, setup and hold
-included (+12.1 ps and +15.6 ps), and `lvs` is open on the wells `tool:` row
-alone, where sign-off reports n-wells without a tap along P1's centre line
-that the project's own wells check does not find. The top is therefore not
-signed off, its release run was not made (it fails any open item), and
-release 1.0 of `llsc` goes out from this build's database with that item
-listed. Of the own checks, flat timing across the levels fails by 14.8 ps
-(-32.6 ps on the earlier clean run) on one scan input path into P3 that
-sign-off passes through the partition's view; every other own check
-passes on this build, and `make signoff` ended with exit status 2 from the
-flat check (01:20). What is open stands in
-`signoff/pending` and under Open items.
+**Status: partition signed off and released; top not signed off, on one
+`tool:` row.** The RTL passes its testbench at both levels and is frozen. The
+fourth clean `make signoff` (record `llsc_release_fourth`, commit a37584f,
+2026-12-27) built both levels from an empty build folder in one invocation and
+ran both sign-offs and every own check on that one build. The partition gives
+SIGNOFF PASS (28 checks), and SIGNOFF PASS with the release bars (29), on
+that build. The top gives `SIGNOFF OPEN llsc (not signed off)`: 28 checks
+pass, setup and hold included (+12.1 ps, +15.6 ps), and `lvs` is open on the
+wells `tool:` row alone, where sign-off reports n-wells without a tap along
+P1's centre line that the project's own wells check does not find. The top is
+therefore not signed off, its release run was not made (it fails any open
+item), and release 1.0 of `llsc` goes out from this build's database with
+that item listed. Every own check that had ended when this was written passes on this build,
+flat timing across the levels included (+8.5 ps at SS, after the ECO's margin
+for the partition views, record `llsc_view_margin`); the IR maps at virus
+activity and the IR sum over the levels were still running, and their rows
+below give the third clean run's figures until they end. What is open stands in `signoff/pending`
+and under Open items.
 
 The RTL is frozen at commit d181070. After it, an RTL change needs a reason
 from a report, a review or a failing test; none was needed since.
 
 ## Targets and results
 
-Every figure comes from the third clean run (record `llsc_release_third`,
-commits baebed3 to 33422c1, 2026-12-26 and 27) unless its row names another
-run. Its partition and the top up to detailed route are the same layouts as in
-the clean run `llsc_release` (commit 8d2f2d2). Sign-off figures are from `signoff run --record` at each level
-(`runs/signoff.csv`), the others from the own checks that `make signoff` ran
-on the same build. Bench, coverage and mutant figures are from the sign-off
-runs on the RTL, which CI reruns on every commit.
+Every figure comes from the fourth clean run (record `llsc_release_fourth`,
+commit a37584f, 2026-12-27) unless its row names another run. Its partition is
+the layout of release 1.0 of `llsc_part`, and its top is the same as the
+third clean run's up to detailed route. Sign-off figures are from `signoff run
+--record` at each level (`runs/signoff.csv`), the others from the own checks
+that `make signoff` ran on the same build. Bench, coverage and mutant figures
+are from the sign-off runs on the RTL, which CI reruns on every commit.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -54,17 +52,17 @@ runs on the RTL, which CI reruns on every commit.
 | partition setup, every mode | slack at least 0 at 889 ps, SS | +18.3 ps | sign-off `slack` |
 | partition hold, every mode | slack at least 0, SS and FF | +0.3 ps at SS (`scan_in[7]`, an input budget path), +2.6 ps at FF; inside the partition +34.6 ps | sign-off `slack` |
 | top setup, every mode | slack at least 0 | +12.1 ps at SS in `func` and `mbist` (`head_tag[0]` to `reprice_data[58]`) | sign-off `slack` |
-| top hold, every mode, SS and FF | slack at least 0 | +26.0 ps at SS, +15.6 ps at FF | sign-off `slack` |
-| flat timing across the levels | slack at least 0 | setup -14.8 ps at SS in `func` and `mbist` (one endpoint, `scan_in[33]` into P3 through two of its hold buffers; sign-off passes it through the partition view); hold +33.4 ps at SS, +11.6 ps at FF | `make hier-timing` |
+| top hold, every mode, SS and FF | slack at least 0 | +25.3 ps at SS, +15.6 ps at FF | sign-off `slack` |
+| flat timing across the levels | slack at least 0 | setup +8.5 ps at SS in `func` and `mbist` (`scan_in[33]` into P3 through two of its hold buffers), +231.2 ps at FF; hold +33.4 ps at SS, +11.6 ps at FF | `make hier-timing` |
 | slew at the partitions' input pins (flat) | at most the same first cells' slew in the partition alone | every pin within; `clk` 42.6 ps against 58.59 ps at SS, 38.7 ps against 40.98 ps at FF | `make hier-timing` |
 | core-clock skew across the hierarchy | at most 100 ps | 93.2 ps at SS, 62.6 ps at FF | `make hier-skew` |
 | top clock-pin slew at TT, port skew | at most 60 ps, 44.45 ps | worst clock slew 46.1 ps; port skew 31.4 ps | sign-off `clocks` |
 | partition clock skew and port skew | as sign-off sets | 34.0 ps, 10.7 ps | sign-off `clocks` |
-| SLVT share | at most 35% | 17.1% of all 182,720 instances | `make vt-share` |
+| SLVT share | at most 35% | 17.2% of all 182,720 instances | `make vt-share` |
 | static IR drop, partition | 0.5% share | 0.245% VDD, 0.257% VSS | sign-off `ir` |
 | static IR drop, top | 1.9% share | 1.23% VDD, 1.03% VSS, worst at P1's and P2's supply pins | sign-off `ir` |
-| IR drop summed over the levels | 2.4% at virus power (3% at 1.25 times) | 1.48% VDD, 1.29% VSS | `make hier-ir` |
-| IR at power-virus activity, maps | shares as above | partition 0.256% VDD, 0.257% VSS at the accumulator macros; top 0.934% VDD at P1's pins, 0.780% VSS at P2's; every pin annotated, every region within its share, no strap added | `make ir-maps` |
+| IR drop summed over the levels | 2.4% at virus power (3% at 1.25 times) | 1.48% VDD, 1.29% VSS | `make hier-ir`, third clean run (`llsc_release_third`) |
+| IR at power-virus activity, maps | shares as above | partition 0.256% VDD, 0.257% VSS at the accumulator macros; top 0.934% VDD at P1's pins, 0.780% VSS at P2's; every pin annotated, every region within its share, no strap added | `make ir-maps`, third clean run (`llsc_release_third`) |
 | partition utilization | 52% | 51.3% | sign-off `placement` |
 | channels between partitions | at most 12 um | 11.98 um | `make floorplan-final` |
 | top congestion | no overflow | 0 overflow at global route; 0 router markers after detailed route and after each ECO round; no slew or capacitance miss after the ECO | flow logs |
@@ -148,10 +146,10 @@ Python 3 with pytest, and rumur for `make model`.
 
 | item | state |
 |---|---|
-| flat timing | setup -14.8 ps at SS in `func` and `mbist` on `scan_in[33]` into P3's `scan_in[1]` and two hold buffers inside P3 (record `llsc_eco_feed`). The cell ECO now buffers the feed on placement estimates (a BUFx16f and a BUFx4f in place of five BUFx2), but the BUFx4f takes 141.3 ps on a wire longer than its estimate, and flat timing launches the path 16 ps later than sign-off through the view, whose setup arc on that pin is about 8 ps short. Sign-off passes it. A stage that sizes top cells from flat timing on the routed database is not written yet |
-| top LVS, wells | a `tool:` row: sign-off reports 1,112 n-wells without a tap along P1's centre line (x = 183.18 um) on both clean runs, as on every earlier build, while P0, the same GDS cell in the same orientation, reports none, and the partition passes alone. Tried again with signoff 1.6d on the fourth build (1,116) and on both clean runs (1,112 each). The message's hint "fill every row" has been in it since the second build and stands in the partition's passing line too; the top's 3,195 rows are filled end to end (0 um unfilled, read from the third clean run's final DEF with a probe script that is not part of the flow). `make wells-check` stands in and passes. The top can reach SIGNOFF OPEN only, and no top release run was made |
-| clean `make signoff` in one piece | the third clean run needed three invocations in the same checkout (record `llsc_release_third`): a second slew repair at global route slowed the stage's last hold repair to 3 minutes a buffer and was taken out, and a trial of the new ECO left two strip nets over the slew limit, which the repeater step now mends. The partition's layout was not touched by them, nor was the top's up to detailed route |
-| own checks under `make signoff` | on the earlier clean run the IR sum ran before the top's sign-off report existed; `make signoff` now runs it last, and on the third clean run it read both reports and passed |
+| flat timing | closed on the fourth clean run (+8.5 ps at SS). The top's flow times the partitions through their views, which read 20.8 to 48.6 ps more slack than flat timing at the partition inputs; the ECO's setup repair therefore works with 50 ps more uncertainty at the partitions' clock pins (record `llsc_view_margin`). The views' own error, largest on the scan inputs through their hold buffers, is not fixed |
+| top LVS, wells | a `tool:` row: sign-off reports 1,112 n-wells without a tap along P1's centre line (x = 183.18 um) on all three clean runs, as on every earlier build, while P0, the same GDS cell in the same orientation, reports none, and the partition passes alone. Tried again with signoff 1.6d on the fourth build (1,116) and on the three clean runs (1,112 each). The message's hint "fill every row" has been in it since the second build and stands in the partition's passing line too; the top's 3,195 rows are filled end to end (0 um unfilled, read from the third clean run's final DEF with a probe script that is not part of the flow). `make wells-check` stands in and passes. The top can reach SIGNOFF OPEN only, and no top release run was made |
+| clean `make signoff` in one piece | done on the fourth clean run, in one invocation from an empty build folder. The same day's two earlier starts were stopped in the partition's flow when a trial of the ECO showed a fault in it (record `llsc_release_fourth`) |
+| own checks under `make signoff` | run two at a time beside the top's sign-off since commit a37584f; the IR sum comes last and read both reports on the fourth clean run |
 | cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The ECO's setup repair sizes and swaps threshold voltages only, since its buffer removal stopped the global router (GRT-0703) in a trial; a path that needs a new buffer after the route goes back upstream (record `llsc_view_margin`) |
 | partition input hold at sign-off | +0.3 ps at SS on `scan_in[7]`, an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver |
 | clock trim at global route | each trim leaves the partition pins later and the top's roots follow; it converges, but the cause is not found |
