@@ -1,8 +1,8 @@
 IR drop at power-virus activity, both levels
 ============================================
 
-We ran the testbench's ``workload`` run on the final netlists of both levels and
-solved the static drop of each rail at the power that the run gives. The
+The testbench's ``workload`` run was simulated on the final netlists of both levels,
+and the flow solved the static drop of each rail at the power that the run gives. The
 inputs were the signed-off partition layout (commit ea0723a) and the second top
 build (commit 9cfbf09), with the bench of commit 88d5995. ``make ir-maps``
 repeats every step: the netlists, a Verilator build of the bench around both
@@ -21,11 +21,21 @@ sub-banks, and consecutive moves and betas are bitwise complements::
 A lane's move and beta registers toggle 4,096 times in the window, once a
 cycle. The run is zero-delay, so glitches are not counted.
 
+Fourth clean run
+----------------
+
+``make ir-maps`` ran on the final layouts of the fourth clean ``make signoff`` (record
+``llsc_release_fourth``, commit a37584f), and the pictures in this folder come from that run. Its
+figures are those of the third clean run below, to the figures given: partition 0.256% on VDD and
+0.257% on VSS at ``g_bank[3]``'s macro, top 0.934% on VDD at ``u_part1``'s pins and 0.780% on VSS
+at ``u_part2``'s at 233.91 mW, every pin annotated at both levels. Summed over the levels after
+both sign-offs (``make hier-ir``): 1.48% on VDD and 1.29% on VSS against 2.4%.
+
 Third clean run
 ---------------
 
 ``make ir-maps`` ran on the final layouts of the third clean ``make signoff`` (record
-``llsc_release_third``, commit 33422c1), and the pictures in this folder come from that run. Every
+``llsc_release_third``, commit 33422c1). Every
 pin was annotated at both levels. The partition read 1.79 mV (0.256%) on VDD and 1.80 mV (0.257%)
 on VSS at the accumulator macro ``g_bank[3]``, and the top, at 233.91 mW (cells 14.62, macros 10.00,
 partitions 209.29), read 6.54 mV (0.934%) on VDD at ``u_part1``'s pins and 5.46 mV (0.780%) on VSS

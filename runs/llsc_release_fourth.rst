@@ -2,11 +2,12 @@ Fourth clean ``make signoff``, 2026-12-27
 =========================================
 
 ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit a37584f with an
-empty build folder, in one invocation, from 02:56 UTC. The IR maps at virus activity and the IR sum were still running when this record was first written (08:00); the rows marked so are filled in once they end. It takes the ECO's margin for the
-partition views (record ``llsc_view_margin``) through every level. Two earlier starts of the same
-day, at 1a4b190 and 41a4ca9, were stopped in the partition's flow when a trial of the ECO one
-stage ahead showed a fault in it (``GRT-0703``, then a driver sized to BUFx24); the run below is
-the third start, and nothing was changed in its checkout while it ran.
+empty build folder, in one invocation, from 02:56 to 08:22 UTC, and ended with exit status 0. It
+takes the ECO's margin for the partition views (record ``llsc_view_margin``) through every level.
+Three earlier starts of the same day were stopped within their first hour, in the partition's
+flow: at 1a4b190 and 41a4ca9 when a trial of the ECO showed a fault in it (``GRT-0703``, then a
+driver sized up to BUFx24), and at f606c61 to let two own checks run at a time. Nothing was
+changed in the run's checkout while it ran.
 
 ``signoff run signoff/llsc_part.toml --release`` then ran on the same build, beside the top's flow.
 
@@ -25,11 +26,11 @@ Stages
        partition ``signoff run --record`` beside it, and ``--release`` (04:43 to 05:24)
    * - 06:25 to 07:53 (the top's sign-off; its DRC took 5,067 s)
      - top ``signoff run --record``, and the own checks two at a time beside it
-   * - after the IR maps
-     - IR summed over the levels
+   * - 08:22
+     - IR summed over the levels, after the IR maps at virus activity
 
-The partition's databases are those of the third clean run (``llsc_release_third``), and the
-top's are the same byte for byte up to detailed route (``route.odb``). Through the ECO, Vt step
+The partition's final DEF is the same as the third clean run's (``llsc_release_third``), and the
+top's databases are the same byte for byte up to detailed route (``route.odb``). Through the ECO, Vt step
 and final stage the top's databases are byte for byte those of the trial in record
 ``llsc_view_margin``.
 
@@ -85,11 +86,19 @@ Own checks
    * - four-state reset run
      - PASS: RTL and top netlist, 236 cycles
    * - IR at power-virus activity (``make ir-maps``)
-     - running when this record was first written
+     - PASS: partition 0.256% VDD, 0.257% VSS at ``g_bank[3]``'s macro; top 0.934% VDD at P1's
+       pins, 0.780% VSS at P2's, at 233.91 mW; every pin annotated at both levels
    * - IR summed over the levels (``make hier-ir``)
-     - running when this record was first written
+     - PASS: 1.48% VDD, 1.29% VSS against 2.4%
 
 Each own check's failing case ran in the same invocation and failed as it must.
+
+Worst paths in the top's sign-off (``func``; ``mbist`` reads the same)::
+
+  setup, SS   +12.1 ps  u_datapath.head_tag[0]$_SDFFE_PP0P_ -> reprice_data[58]$_DFF_P_
+  setup, FF  +240.2 ps  tick_tvalid (input port) -> u_datapath.u_ingress.g_entry[1].u_gate.u_icg
+  hold, SS    +25.3 ps  scan_in[2] (input port) -> u_datapath.u_sequence.entry[1405]$_DFF_P_
+  hold, FF    +15.6 ps  u_ctrl.tick_count_q[13]$_SDFFE_PP0P_ -> u_ctrl.event_count_q[9]$_SDFFE_PP0P_
 
 Worst setup path in flat timing at SS, the P3 feed of record ``llsc_view_margin``::
 
@@ -107,4 +116,5 @@ Not done
 --------
 
 * The top's release run: ``--release`` fails any open item, and the wells ``tool:`` row is open.
-* The exit status of ``make signoff``: still running when this record was first written.
+* The views' own error on the scan inputs is not fixed; the ECO's margin covers it (record
+  ``llsc_view_margin``).

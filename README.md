@@ -24,11 +24,9 @@ wells `tool:` row alone, where sign-off reports n-wells without a tap along
 P1's centre line that the project's own wells check does not find. The top is
 therefore not signed off, its release run was not made (it fails any open
 item), and release 1.0 of `llsc` goes out from this build's database with
-that item listed. Every own check that had ended when this was written passes on this build,
-flat timing across the levels included (+8.5 ps at SS, after the ECO's margin
-for the partition views, record `llsc_view_margin`); the IR maps at virus
-activity and the IR sum over the levels were still running, and their rows
-below give the third clean run's figures until they end. What is open stands in `signoff/pending`
+that item listed. Every own check passes on this build, flat timing across the levels included
+(+8.5 ps at SS, after the ECO's margin for the partition views, record
+`llsc_view_margin`), and `make signoff` ended with exit status 0 (08:22). What is open stands in `signoff/pending`
 and under Open items.
 
 The RTL is frozen at commit d181070. After it, an RTL change needs a reason
@@ -61,8 +59,8 @@ are from the sign-off runs on the RTL, which CI reruns on every commit.
 | SLVT share | at most 35% | 17.2% of all 182,720 instances | `make vt-share` |
 | static IR drop, partition | 0.5% share | 0.245% VDD, 0.257% VSS | sign-off `ir` |
 | static IR drop, top | 1.9% share | 1.23% VDD, 1.03% VSS, worst at P1's and P2's supply pins | sign-off `ir` |
-| IR drop summed over the levels | 2.4% at virus power (3% at 1.25 times) | 1.48% VDD, 1.29% VSS | `make hier-ir`, third clean run (`llsc_release_third`) |
-| IR at power-virus activity, maps | shares as above | partition 0.256% VDD, 0.257% VSS at the accumulator macros; top 0.934% VDD at P1's pins, 0.780% VSS at P2's; every pin annotated, every region within its share, no strap added | `make ir-maps`, third clean run (`llsc_release_third`) |
+| IR drop summed over the levels | 2.4% at virus power (3% at 1.25 times) | 1.48% VDD, 1.29% VSS | `make hier-ir` |
+| IR at power-virus activity, maps | shares as above | partition 0.256% VDD, 0.257% VSS at the accumulator macros; top 0.934% VDD at P1's pins, 0.780% VSS at P2's; every pin annotated, every region within its share, no strap added | `make ir-maps` |
 | partition utilization | 52% | 51.3% | sign-off `placement` |
 | channels between partitions | at most 12 um | 11.98 um | `make floorplan-final` |
 | top congestion | no overflow | 0 overflow at global route; 0 router markers after detailed route and after each ECO round; no slew or capacitance miss after the ECO | flow logs |
