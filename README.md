@@ -105,7 +105,7 @@ within the 20 minutes that CI aims at.
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level (the partition's beside the top's flow, the top's beside the own checks), then the project's own checks below on the final layouts; about six hours; `SIGNOFF_FLAGS=--record` records both runs |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level (the partition's beside the top's flow, the top's beside the own checks), then the project's own checks below on the final layouts, two at a time; 5 h 26 min on the fourth clean run; `SIGNOFF_FLAGS=--record` records both runs |
 | `make part-gds`, `make top-gds` | a level through synthesis, floorplan, placement, clock tree, routing, ECO, fill and GDS |
 | `make part-views`, `make top-views` | hand-off views: abstract LEF, Liberty for SS, TT and FF (a session each), and at the top also netlist, SPEF, GDS and one SDC a mode |
 | `make part-early`, `make top-early` | `signoff run --early` on the placed database |
