@@ -17,17 +17,17 @@ core clock.
 fourth clean `make signoff` (record `llsc_release_fourth`, commit a37584f,
 2026-12-27) built both levels from an empty build folder in one invocation and
 ran both sign-offs and every own check on that one build. The partition gives
-SIGNOFF PASS (28 checks), and SIGNOFF PASS with the release bars (29), on
-that build. The top gives `SIGNOFF OPEN llsc (not signed off)`: 28 checks
-pass, setup and hold included (+12.1 ps, +15.6 ps), and `lvs` is open on the
-wells `tool:` row alone, where sign-off reports n-wells without a tap along
-P1's centre line that the project's own wells check does not find. The top is
+SIGNOFF PASS (28 checks), and SIGNOFF PASS with the release bars (29), on that
+build. The top gives `SIGNOFF OPEN llsc (not signed off)`: 28 checks pass,
+setup and hold included (+12.1 ps, +15.6 ps), and `lvs` is open on the wells
+`tool:` row alone, where sign-off reports n-wells without a tap along P1's
+centre line that the project's own wells check does not find. The top is
 therefore not signed off, its release run was not made (it fails any open
-item), and release 1.0 of `llsc` goes out from this build's database with
-that item listed. Every own check passes on this build, flat timing across the levels included
-(+8.5 ps at SS, after the ECO's margin for the partition views, record
-`llsc_view_margin`), and `make signoff` ended with exit status 0 (08:22). What is open stands in `signoff/pending`
-and under Open items.
+item), and release 1.0 of `llsc` goes out from this build's database with that
+item listed. Every own check passes on this build, flat timing across the
+levels included (+8.5 ps at SS, after the ECO's margin for the partition
+views, record `llsc_view_margin`), and `make signoff` ended with exit status 0
+(08:22). What is open stands in `signoff/pending` and under Open items.
 
 The RTL is frozen at commit d181070. After it, an RTL change needs a reason
 from a report, a review or a failing test; none was needed since.
@@ -146,7 +146,7 @@ Python 3 with pytest, and rumur for `make model`.
 |---|---|
 | flat timing | closed on the fourth clean run (+8.5 ps at SS). The top's flow times the partitions through their views, which read 20.8 to 48.6 ps more slack than flat timing at the partition inputs; the ECO's setup repair therefore works with 50 ps more uncertainty at the partitions' clock pins (record `llsc_view_margin`). The views' own error, largest on the scan inputs through their hold buffers, is not fixed |
 | top LVS, wells | a `tool:` row: sign-off reports 1,112 n-wells without a tap along P1's centre line (x = 183.18 um) on the clean runs `llsc_release`, `llsc_release_third` and `llsc_release_fourth`, as on every earlier build, while P0, the same GDS cell in the same orientation, reports none, and the partition passes alone. Tried again with signoff 1.6d on the fourth build (1,116) and on those clean runs (1,112 each). The message's hint "fill every row" has been in it since the second build and stands in the partition's passing line too; the top's 3,195 rows are filled end to end (0 um unfilled, read from the third clean run's final DEF with a probe script that is not part of the flow). `make wells-check` stands in and passes. The top can reach SIGNOFF OPEN only, and no top release run was made |
-| clean `make signoff` in one piece | done on the fourth clean run, in one invocation from an empty build folder. The same day's two earlier starts were stopped in the partition's flow when a trial of the ECO showed a fault in it (record `llsc_release_fourth`) |
+| clean `make signoff` in one piece | done on the fourth clean run, in one invocation from an empty build folder. The same day's three earlier starts were stopped within their first hour, in the partition's flow: two when a trial of the ECO showed a fault in it, one to run two own checks at a time (record `llsc_release_fourth`). HEAD differs from the run's commit in documents and in comments of the ECO scripts, so `make` at HEAD runs the ECO stage again |
 | own checks under `make signoff` | run two at a time beside the top's sign-off since commit a37584f; the IR sum comes last and read both reports on the fourth clean run |
 | cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The ECO's setup repair sizes and swaps threshold voltages only, since its buffer removal stopped the global router (GRT-0703) in a trial; a path that needs a new buffer after the route goes back upstream (record `llsc_view_margin`) |
 | partition input hold at sign-off | +0.3 ps at SS on `scan_in[7]`, an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver |
