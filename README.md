@@ -148,7 +148,7 @@ Python 3 with pytest, and rumur for `make model`.
 | top LVS, wells | a `tool:` row: sign-off reports 1,112 n-wells without a tap along P1's centre line (x = 183.18 um) on the clean runs `llsc_release`, `llsc_release_third` and `llsc_release_fourth`, as on every earlier build, while P0, the same GDS cell in the same orientation, reports none, and the partition passes alone. Tried again with signoff 1.6d on the fourth build (1,116) and on those clean runs (1,112 each). The message's hint "fill every row" has been in it since the second build and stands in the partition's passing line too; the top's 3,195 rows are filled end to end (0 um unfilled, read from the third clean run's final DEF with a probe script that is not part of the flow). `make wells-check` stands in and passes. The top can reach SIGNOFF OPEN only, and no top release run was made |
 | clean `make signoff` in one piece | done on the fourth clean run, in one invocation from an empty build folder. The same day's three earlier starts were stopped within their first hour, in the partition's flow: two when a trial of the ECO showed a fault in it, one to run two own checks at a time (record `llsc_release_fourth`). HEAD differs from the run's commit in documents and in comments of the ECO scripts, so `make` at HEAD runs the ECO stage again |
 | own checks under `make signoff` | run two at a time beside the top's sign-off since commit a37584f; the IR sum comes last and read both reports on the fourth clean run |
-| cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The ECO's setup repair sizes and swaps threshold voltages only, since its buffer removal stopped the global router (GRT-0703) in a trial; a path that needs a new buffer after the route goes back upstream (record `llsc_view_margin`) |
+| cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The ECO's setup repair sizes and swaps threshold voltages only, since its buffer removal stopped the global router (GRT-0703) in a trial; a path that needs a new buffer after the route goes back upstream (record `llsc_view_margin`). The ECO's own slack reports keep its 50 ps margin on partition captures, since the SDC read again does not clear a pin's uncertainty; sign-off and the flat check do not have it |
 | partition input hold at sign-off | +0.3 ps at SS on `scan_in[7]`, an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver |
 | clock trim at global route | each trim leaves the partition pins later and the top's roots follow; it converges, but the cause is not found |
 | L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
