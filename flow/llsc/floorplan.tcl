@@ -79,8 +79,10 @@ place_macro -macro_name [lindex $banks 1] -orientation MX \
   -location [list [expr {$hub_mid + $index_gap / 2}] $ram_y]
 
 # notch
-# OpenROAD's die is a rectangle, so the quote engine's notch is a hard placement blockage and a routing
-# blockage on every layer. It gets no grid and no bumps.
+# The die stays a rectangle with the quote engine's notch blocked by hand: a hard placement blockage and
+# a routing blockage on every layer, with no grid and no bumps. OpenROAD takes an L-shaped die too, but in
+# that trial the strip's top row lost its VDD rail and the notch-edge pins would not place (record
+# llsc_notch_trial); the change waits for a floorplan rebuild judged through sign-off.
 set notch [list $notch_x $notch_y $die_w $die_h]
 create_blockage -region $notch
 foreach layer [$tech getLayers] {
@@ -165,7 +167,11 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
 }
 cut_rows -halo_width_x 2 -halo_width_y 2
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# The partitions' master, so that the whole design has one. Sign-off ties a well only to the tap master
+# of the top's own database, and took every partition well as untied beside the top's _R taps (record
+# llsc_tap_master). Changing the top keeps the released partition layout. The partition has the same
+# tap beside all three flavours and passes DRC.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
 
 # scan flops
