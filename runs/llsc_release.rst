@@ -124,6 +124,13 @@ Sign-off
      - clock skew 91.5 ps, port skew 31.4 ps, clock slew 46.1 ps, IR 1.23%, 51.3%, 31,358 placed
        cells, DRC 0 beyond stock (5,499 s), router 0, mutants 86.7% and 95%
 
+.. note::
+
+   Record ``llsc_tap_master`` found the cause later. The 1,112 n-wells are the partitions' own,
+   278 on the centre line of each of the four copies, which touch taps of the partition's master
+   (``TAPCELL_ASAP7_75t_L``) alone, while the top placed ``TAPCELL_ASAP7_75t_R``. Sign-off prints
+   only the first five places, all on P1, so the row's reading that every one lay on P1 was wrong.
+
 Both runs wrote their figures to ``runs/signoff.csv``. The partition's release run (``signoff run
 --release``, no ``--record``) compared its figures with the recorded ones and passed. The top's
 release run was not made: ``--release`` fails any open item, and the wells row is open.

@@ -126,3 +126,10 @@ ends, and P1 passes the same check alone, so the cause is still not found. ``--o
 the deck on 134 of its 500 windows when this record was written and gave no result. The whole top run,
 the BIST, scan and four-state simulations on the new netlists and the IR maps at virus activity
 were not run on this build.
+
+.. note::
+
+   Record ``llsc_tap_master`` found the cause later. Sign-off prints only the first five places,
+   which are all on P1; the wells it counts are the partitions' own, on the centre line of each of
+   the four copies, which touch taps of the partition's master (``TAPCELL_ASAP7_75t_L``) alone,
+   while the top placed ``TAPCELL_ASAP7_75t_R``.
