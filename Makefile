@@ -103,7 +103,7 @@ FINAL_SIMS := SIM_PART_DB=build/llsc_part/final.odb SIM_TOP_DB=build/llsc/final.
   XSIM_NETLIST=build/sims/netlist/llsc.v
 OWN_CHECKS := vt-share floorplan-final scan-sim-part scan-sim-part-fault scan-sim-top xsim-top bist-sim-part bist-sim-part-fault \
   bist-sim-top bist-sim-top-fault vt-share-fault hier-timing hier-skew hier-fault ir-maps ir-maps-fault \
-  views-check views-check-fault wells-check wells-check-fault
+  views-check views-check-fault
 
 .PHONY: signoff signoff-part signoff-top own-checks vt-share vt-share-fault floorplan-final wells-check wells-check-fault
 
@@ -145,8 +145,8 @@ floorplan-final:
 	LEVEL=llsc_part DB=build/llsc_part/final.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 	LEVEL=llsc DB=build/llsc/final.odb PART_LEF=$(TOP_PART_VIEWS)/llsc_part.lef $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
-# n-well taps over the top's whole GDS, partitions included; stands in for sign-off's wells item at the
-# top (signoff/pending). The layouts are no prerequisites, so that the check never starts the flow.
+# n-well taps over the top's whole GDS, partitions included, taking every tap master. Run by hand; sign-off
+# checks the wells at both levels. The layouts are no prerequisites, so that the check never starts the flow.
 wells-check:
 	@test -f build/llsc/final.gds -a -f build/llsc_part/final.gds || { echo "FAIL wells-check: a final GDS is missing"; exit 1; }
 	$(PYTHON_EXE) scripts/checks/wells.py --gds build/llsc_part/final.gds --top llsc_part

@@ -400,3 +400,16 @@ build's reports in the same way, and each fixes a case that failed there.
      - ``make hier-timing`` on a trial of the ECO on the third clean run's
        routed database and on the fourth clean run (``llsc_view_margin``,
        ``llsc_release_fourth``).
+   * - C10
+     - The design had two tap masters, ``TAPCELL_ASAP7_75t_L`` in the
+       partition and ``TAPCELL_ASAP7_75t_R`` at the top. Sign-off counted
+       1,112 untied wells, exactly the partition wells that touch a logic
+       cell when only the top's master is taken as a tap, and the pending
+       row blamed P1's centre line because sign-off prints only the first
+       five places.
+     - serious
+     - The top places the partition's master, so the design has one.
+       The row is gone, and ``make wells-check`` has left ``make
+       signoff``.
+     - Sign-off ``lvs`` at the top on the fifth clean run
+       (``llsc_tap_master``, ``llsc_release_fifth``).

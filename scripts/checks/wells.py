@@ -1,8 +1,8 @@
 """Each n-well of a GDS reaches a tap cell.
 
-Stands in for sign-off's wells item at the top level (signoff/pending, llsc:lvs:wells). The n-well layer
-is merged over the whole layout, partitions included, and every merged well must touch the n-well of
-a tap cell. Fails on a layout without wells or taps.
+The n-well layer is merged over the whole layout, partitions included, and every merged well must
+touch the n-well of a tap cell of any master that --taps matches. Fails on a layout without wells or
+taps.
 """
 import argparse
 import re
