@@ -69,3 +69,15 @@ proc check_vt_share {flavour limit_pct} {
   }
   return $share
 }
+
+# Hold repair with the kit's delay cells sized to the need. Repair puts one cell on every fix, the best
+# delay for its area among those allowed, so pins that need more than an HB1xp67 gives (about 13 ps at
+# FF) get HB4xp67 first, and the rest HB1xp67. The general list bars both with the other *xp* cells.
+proc repair_hold_sized {margin args} {
+  unset_dont_use [get_lib_cells */HB4xp67_*]
+  repair_timing -hold -hold_margin [expr {$margin - 25}] {*}$args
+  set_dont_use [get_lib_cells */HB4xp67_*]
+  unset_dont_use [get_lib_cells */HB1xp67_*]
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use [get_lib_cells */HB1xp67_*]
+}

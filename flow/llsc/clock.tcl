@@ -276,19 +276,24 @@ foreach pin $part_pins {
   puts [format "partition clock pin %s: %.1f ps" $pin [arrival $pin]]
 }
 
-# Hold repair may use the kit's delay cells, which the general list bars with the other *xp* cells.
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# scan chains along the trees
+scan_report placed 12
+scan_reorder 8 scan_in scan_out [list {*u_sync*stage\[0\]*}]
+estimate_parasitics -placement
+scan_report reordered 12
 
 # repair and legalisation
 repair_timing -setup -setup_margin 5
-# Most hold misses here are scan inputs between neighbouring leaves. The fourth build needed 6,617
-# hold buffers, over the default cap of a fifth of the instances (RSZ-0060).
-repair_timing -hold -hold_margin 25 -max_buffer_percent 35
+# The cap is raised above a fifth of the instances (RSZ-0060), which release 1.0's 6,617 hold
+# buffers on scan inputs had passed.
+repair_hold_sized 12 -max_buffer_percent 35
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement
 global_connect
 write_stage clock
+estimate_parasitics -placement
+scan_report repaired 12
 
 # reports
 estimate_parasitics -placement

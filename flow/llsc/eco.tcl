@@ -175,8 +175,7 @@ switch $::env(ECO_STEP) {
     repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup
 
     # hold, with the margin that sign-off's extraction leaves at the partition
-    unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-    repair_timing -hold -hold_margin 15
+    repair_hold_sized 15
     eco_hold_pins 13 HB2xp67_ASAP7_75t_R eco_hold
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1

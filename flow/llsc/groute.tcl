@@ -10,7 +10,6 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # Signals reach M7 over the partitions, whose abstracts block M1 to M6. M1 only reaches the cell pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -80,7 +79,7 @@ report_checks -path_delay max -scenes ss -group_path_count 10 > $reports/groute_
 # design is routed again from the start instead.
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 25 -max_buffer_percent 35
+repair_hold_sized 12 -max_buffer_percent 35
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_repair.rpt -verbose
@@ -92,10 +91,10 @@ if {[clock_trim $insertion "clock trim after repair"] > 0} {
   global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_trim.rpt -verbose
 }
 # Hold once more after the last trim. The third build repaired hold before its trims and signed off
-# at +4.3 ps against the flow's 25 ps margin.
+# at +4.3 ps against the flow's margin, then 25 ps.
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 25 -max_buffer_percent 35
+repair_hold_sized 12 -max_buffer_percent 35
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_hold.rpt -verbose

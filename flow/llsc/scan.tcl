@@ -22,25 +22,6 @@ proc clock_port {iterm} {
   error "clock_port: no clock port behind [[$iterm getInst] getName]"
 }
 
-# The scan flop that a flop feeds, directly or through one inverter (SDFH has only QN)
-proc sync_successor {flop} {
-  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-    set inst [$iterm getInst]
-    set cell [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* $cell]} {
-      return $inst
-    }
-    if {[string match INV* $cell] && [$iterm isInputSignal]} {
-      foreach next [[[$inst findITerm Y] getNet] getITerms] {
-        if {[[$next getMTerm] getName] eq "D" && [string match SDFH* [[[$next getInst] getMaster] getName]]} {
-          return [$next getInst]
-        }
-      }
-    }
-  }
-  return ""
-}
-
 # Snake order of a group of {members x y}: up its left half, down its right half
 proc snake {group} {
   set half [expr {[llength $group] / 2}]

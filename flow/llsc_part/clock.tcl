@@ -167,21 +167,27 @@ for {set round 0} {$round < 12} {incr round} {
 puts "branch balance: $delays delay buffers"
 detailed_placement
 estimate_parasitics -placement
+
+# scan chains along the tree
+scan_report placed 9
+scan_restitch 8 scan_in scan_out {*u_sync*stage\[0\]*} $build/scan_chains.txt
+estimate_parasitics -placement
+scan_report restitched 9
 report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -scenes ff -group_path_count 10 > $reports/clock_hold_before.txt
 
-# Hold repair may use the kit's delay cells, which the general list bars with the other *xp* cells.
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-
 # repair and legalisation
+# The hold margin is the one at global route, which repairs again.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 12
+repair_hold_sized 9
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement
 write_stage clock
+estimate_parasitics -placement
+scan_report repaired 9
 
 # reports
 estimate_parasitics -placement

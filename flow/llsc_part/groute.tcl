@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set reports $build/reports
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # M1 only reaches the cell pins; the tree keeps to M4 and M5 as it was estimated.
 set_routing_layers -signal M2-M5 -clock M4-M5
@@ -29,8 +28,10 @@ global_route -start_incremental
 # 0.32 ns limit), so slew and capacitance get a quarter in hand.
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 15
-# Flat timing across the levels reads hold inside a block 4 to 6 ps worse than the block alone.
-repair_timing -hold -hold_margin 18
+# The global-route estimate read hold up to 8.1 ps above extraction on release 1.0's partition, at
+# every endpoint within 30 ps of a miss (record llsc_hold_margin). The partition inputs get more in
+# the flow's constraints.
+repair_hold_sized 9
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
@@ -47,4 +48,5 @@ report_checks -path_delay min -scenes ff -group_path_count 10 > $reports/groute_
 report_checks -path_delay min -scenes ss -group_path_count 10 > $reports/groute_hold_ss.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.txt
 report_design_area
+scan_report groute 9
 check_vt_share SL 35

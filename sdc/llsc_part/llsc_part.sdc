@@ -76,10 +76,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget 355
 
+# The flow repairs input hold against an arrival 10 ps earlier than sign-off's, since sign-off read
+# scan_in[7] 13.9 ps below the global-route estimate on release 1.0 (record llsc_hold_margin).
+set input_min [expr {$mode eq "flow" ? -10 : 0}]
+
 # tick_ and rst
 set tick_in [get_ports {rst tick_valid tick_tag* tick_move* tick_base* tick_count*}]
 set_input_delay {*}$outside -max $budget $tick_in
-set_input_delay {*}$outside -min 0 $tick_in
+set_input_delay {*}$outside -min $input_min $tick_in
 set_output_delay {*}$outside -max $budget [get_ports tick_credit]
 set_output_delay {*}$outside -min 0 [get_ports tick_credit]
 
@@ -88,26 +92,26 @@ set event_out [get_ports {event_valid event_tag* event_target* event_value*}]
 set_output_delay {*}$outside -max $budget $event_out
 set_output_delay {*}$outside -min 0 $event_out
 set_input_delay {*}$outside -max $budget [get_ports event_credit]
-set_input_delay {*}$outside -min 0 [get_ports event_credit]
+set_input_delay {*}$outside -min $input_min [get_ports event_credit]
 
 # done_
 set done_out [get_ports {done_valid done_tag* done_count*}]
 set_output_delay {*}$outside -max $budget $done_out
 set_output_delay {*}$outside -min 0 $done_out
 set_input_delay {*}$outside -max $budget [get_ports done_credit]
-set_input_delay {*}$outside -min 0 [get_ports done_credit]
+set_input_delay {*}$outside -min $input_min [get_ports done_credit]
 
 # cfg_
 set cfg_in [get_ports {cfg_valid cfg_data*}]
 set cfg_out [get_ports {cfg_rsp_valid cfg_rsp_data* cfg_bist_busy cfg_bist_fail*}]
 set_input_delay {*}$outside -max $budget $cfg_in
-set_input_delay {*}$outside -min 0 $cfg_in
+set_input_delay {*}$outside -min $input_min $cfg_in
 set_output_delay {*}$outside -max $budget $cfg_out
 set_output_delay {*}$outside -min 0 $cfg_out
 
 # scan_
 set scan_in [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $budget $scan_in
-set_input_delay {*}$outside -min 0 $scan_in
+set_input_delay {*}$outside -min $input_min $scan_in
 set_output_delay {*}$outside -max $budget [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

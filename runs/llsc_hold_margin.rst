@@ -1,0 +1,162 @@
+Scan order along the clock tree, hold repair sized to need
+=========================================================
+
+Release 1.0 spends a large share of both levels on hold cells in the scan chains. Counted by master
+in the fourth clean run's final databases (record ``llsc_release_fourth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed instances
+     - hold cells
+     - of those, ending at a scan input
+   * - ``llsc_part``
+     - 37,847
+     - 4,707 ``HB4xp67``
+     - 4,279
+   * - ``llsc``
+     - 31,362
+     - 6,898 (6,896 ``HB4xp67``)
+     - 6,311
+
+The repair log's line ``Inserted N hold buffers`` gives far fewer (250 at the partition's clock
+stage, 1,165 at the top's) than the stage databases hold, so the figures here are counted in the
+databases by a probe script, not taken from the log.
+
+Cause
+-----
+
+The chains are stitched after global placement, by position, before the clock tree exists.
+Consecutive flops then hang on different leaves of the tree, and every shift path carries the
+derates of the tree below their common point besides the skew. Before hold repair at the
+partition's clock stage, 3,324 of the 4,987 scan inputs were under the flow's 12 ps margin.
+Repair then took ``HB4xp67``, about 109 ps at SS, for each of them, because OpenROAD's hold repair
+puts one cell type on every fix, the one with the best delay for its area among those allowed.
+
+The flow's hold margins (12 ps at the clock stage and 18 ps at global route in the partition, 25 ps
+at the top) were blanket values. A probe session read every scan and data input's hold slack on
+release 1.0's partition, once with the flow's estimate and once with the extracted SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate less extracted, endpoints under 30 ps extracted
+     - scan inputs (639)
+     - data inputs (434)
+   * - placement estimate, 99th percentile / largest
+     - 4.9 / 13.2 ps
+     - 4.7 / 5.5 ps
+   * - global-route estimate, 99th percentile / largest
+     - 5.7 / 8.0 ps
+     - 7.0 / 8.1 ps
+
+Sign-off read the partition input ``scan_in[7]`` 13.9 ps below the global-route estimate, which
+is why release 1.0 signed it off at +0.3 ps of hold.
+
+Fix
+---
+
+* The partition's chains are stitched again after the tree is built (``scan_restitch``). Flops are
+  grouped by leaf, leaves by the tree net above them. The groups are cut into eight balanced chains
+  from left to right and each chain is snaked over its groups, so it starts and ends on the pin
+  edge. In a group the leaves come latest first and a leaf's flops by rising arrival, so a shift
+  path between leaves captures on the earlier one. Synchroniser pairs stay together.
+* The top keeps its chains, lockup latches and ports, and every run of flops between two other
+  cells is reordered the same way (``scan_reorder``).
+* Hold repair takes ``HB4xp67`` for the pins that need more than an ``HB1xp67`` gives and
+  ``HB1xp67`` for the rest (``repair_hold_sized``).
+* The partition's hold margin is 9 ps at both stages, above the largest global-route error
+  measured. Its inputs are repaired against an arrival 10 ps earlier than sign-off's, for the
+  13.9 ps that sign-off took from ``scan_in[7]``, to keep 5 ps at sign-off.
+* The top's margin is 12 ps. The top was not measured the same way in time: its global-route
+  estimate read up to 33 ps above extraction on release 1.0, mostly on shift paths between leaves
+  that the new order removes.
+
+Partition trial
+---------------
+
+The trial ran the partition's clock, route, ECO and final stages from release 1.0's placed
+database (``llsc_part/place.odb`` of the fourth clean run) at 5 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - trial
+   * - scan inputs under the margin before repair
+     - 3,324 under 12 ps
+     - 39 under 9 ps (49 under 12 ps)
+   * - worst scan-input hold before repair
+     - -38.4 ps
+     - -45.0 ps (a chain head)
+   * - chain wire, driver to load
+     - 10,308 um
+     - 32,198 um
+   * - worst scan-input setup slack at the core clock, after the clock stage
+     - +262.3 ps
+     - +239.7 ps
+   * - hold cells in the final database
+     - 4,707 ``HB4xp67``
+     - 475 ``HB1xp67``
+   * - hold cells ending at a scan input
+     - 4,279
+     - 43
+   * - placed instances
+     - 37,847
+     - 33,613
+   * - sign-off setup, ``--only timing``
+     - +18.3 ps
+     - +8.3 ps
+   * - sign-off hold, worst partition input
+     - +0.3 ps (``scan_in[7]``, SS)
+     - +6.7 ps (``scan_in[7]``, SS)
+   * - sign-off hold, worst
+     - +0.3 ps
+     - +4.7 ps (FF, an edge-fetch macro input)
+
+The ``--only timing`` run of the trial passed all eight of its checks. The trial's repair used
+``HB1xp67`` alone, before ``repair_hold_sized`` was written.
+
+Top clock stage
+---------------
+
+Three trials of the top's clock stage from release 1.0's placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - scan inputs under 12 ps before repair
+     - hold cells after the stage
+     - ending at a scan input
+     - placed instances
+   * - release 1.0 (25 ps, ``HB4xp67``)
+     - 4,874
+     - 6,757
+     - 6,254
+     - 31,067
+   * - reordered, 25 ps, ``HB4xp67``
+     - 421
+     - 6,091
+     - 5,576
+     - 30,379
+   * - reordered, 12 ps, ``HB1xp67``
+     - 421
+     - 1,538
+     - 526
+     - 25,825
+   * - reordered, 12 ps, sized
+     - 421
+     - 1,076 (235 ``HB4xp67``)
+     - 454
+     - 25,363
+
+After the reorder, 4,305 scan inputs sat under 20 ps and 650 under 15 ps, nearly all between flops
+of one leaf, so the margin decides the count.
+
+Not run
+-------
+
+The top through routing, ECO and sign-off with these changes, and a clean ``make signoff``.
