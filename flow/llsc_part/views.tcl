@@ -31,6 +31,89 @@ if {$stage eq "place"} {
 
 write_timing_model -scene $corner -library_name llsc_part_$::env(VIEWS_CORNER) -cell_name llsc_part $out
 
+# Setup and hold arcs
+# write_timing_model sets the derates aside and times every input and the clock from an ideal edge, so
+# its scalar checks read up to 27 ps more slack than flat timing at SS. Each check is measured again
+# here with the derates, from an input delay of 0 at the pin, on a grid of data and clock slews, and
+# written as a table that the top reads at the slews it gives the pins.
+set period [get_property [get_clocks clk] period]
+set_clock_uncertainty -setup 0 [get_clocks clk]
+set_clock_uncertainty -hold 0 [get_clocks clk]
+set data_ports [all_inputs -no_clocks]
+unset_output_delay [all_outputs]
+unset_input_delay $data_ports
+set_input_delay -clock clk 0 $data_ports
+set check_slews {5 20 40}
+foreach data_slew $check_slews {
+  set_input_transition $data_slew $data_ports
+  foreach clock_slew $check_slews {
+    set_input_transition $clock_slew [get_ports clk]
+    foreach port $data_ports {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        set setup [get_property $port slack_max_$edge]
+        set hold [get_property $port slack_min_$edge]
+        if {[string is double -strict $setup] && abs($setup) < 1e20} {
+          lappend check_values($name,setup,$edge) [expr {$period - $setup}]
+        }
+        if {[string is double -strict $hold] && abs($hold) < 1e20} {
+          lappend check_values($name,hold,$edge) [expr {-$hold}]
+        }
+      }
+    }
+  }
+}
+set_input_transition 0 [all_inputs]
+
+set channel [open $out]
+set text [read $channel]
+close $channel
+set points [join [lmap slew $check_slews {format %.5f $slew}] {, }]
+set lines {}
+set tables 0
+set skip 0
+foreach line [split $text "\n"] {
+  if {$skip} {
+    if {![regexp {^\s*values\("[^"]*"\);} $line]} {
+      error "views: unexpected line after a scalar check of $current: $line"
+    }
+    set skip 0
+    continue
+  }
+  if {[regexp {^\s*cell\s*\(} $line]} {
+    lappend lines "  lu_table_template(check_slew) {" "    variable_1 : constrained_pin_transition;" \
+      "    variable_2 : related_pin_transition;" "    index_1(\"$points\");" "    index_2(\"$points\");" "  }"
+  } elseif {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
+    set current $pin
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> timing_type]} {
+    set check [lindex [split $timing_type _] 0]
+  } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
+    if {$timing_type ni {setup_rising hold_rising}} {
+      error "views: $current has a $timing_type check, which the slew tables do not cover"
+    }
+    set key $current,$check,$edge
+    if {![info exists check_values($key)] || [llength $check_values($key)] != [llength $check_slews] ** 2} {
+      error "views: no $check value on the slew grid for $current, $edge"
+    }
+    set rows {}
+    set row_length [llength $check_slews]
+    for {set start 0} {$start < [llength $check_values($key)]} {incr start $row_length} {
+      set row [lrange $check_values($key) $start [expr {$start + $row_length - 1}]]
+      lappend rows "\"[join [lmap value $row {format %.5f $value}] {, }]\""
+    }
+    lappend lines "$indent${edge}_constraint(check_slew) \{" "$indent  index_1(\"$points\");" \
+      "$indent  index_2(\"$points\");" "$indent  values([join $rows {, }]);"
+    set skip 1
+    incr tables
+    continue
+  }
+  lappend lines $line
+}
+set channel [open $out w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+puts "views: $tables setup and hold tables on data and clock slews of $check_slews ps"
+
 # Insertion delay
 # The top brings each copy's clock pin to its own registers' mean arrival less this mean, taken from
 # the clock pin's first cells to every register and SRAM clock pin, with a BUFx4 at the pin. The view's
