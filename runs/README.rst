@@ -299,3 +299,12 @@ on the typical-only SRAM model are estimates.
      - 0
      - 0 beyond stock at both levels, 0 router markers
      - 31,356 top and 37,841 partition placed cells, 182,720 in all
+   * - `llsc_view_error <llsc_view_error.rst>`_, partition views with derated checks on slew tables
+     - partition views, top
+     - views made again from the fourth clean run's final partition database and timed with its top
+     - +8.0 (through the views with the ECO's margin), +8.5 (flat, SS)
+     - 0
+     - +11.6 (flat, FF); the views read 0.5 to 15.4 ps less than flat at every input
+     - not run
+     - not run
+     - not run
