@@ -101,7 +101,7 @@ class Canvas:
 
 
 def read_summary(path):
-    summary = {"activity": [], "power": [], "sources": {}}
+    summary = {"activity": [], "power": [], "groups": {}, "sources": {}}
     with open(path) as source:
         for line in source:
             fields = line.rstrip("\n").split("\t")
@@ -109,6 +109,8 @@ def read_summary(path):
                 summary["activity"].append((fields[1], int(fields[2]), int(fields[3]), float(fields[4])))
             elif fields[0] == "power":
                 summary["power"].append((fields[1], *map(float, fields[2:6])))
+            elif fields[0] == "groups":
+                summary["groups"][fields[1]] = tuple(map(float, fields[2:6]))
             elif fields[0] == "sources":
                 summary["sources"][fields[1]] = int(fields[2])
             elif fields[0] == "solved":
@@ -398,9 +400,22 @@ def main():
             failures.append(f"{copy} annotates {share:.2f}% of its pins, under {args.min_annotated_pct:.0f}%")
     if not summary["activity"]:
         failures.append("no activity was read")
+    # The groups are taken from OpenSTA's power list by position, so they must add up to the cells' figure to
+    # show that the list still has the layout that virus_ir.tcl reads.
     for copy, cells, macros, blocks, total in summary["power"]:
-        lines.append(f"power {copy}: cells {cells:.2f} mW, macros {macros:.2f} mW, partitions {blocks:.2f} mW, "
-                     f"total {total:.2f} mW")
+        if copy not in summary["groups"]:
+            failures.append(f"no power groups for {copy}")
+            groups = ""
+        else:
+            sequential, combinational, clock, leakage = summary["groups"][copy]
+            groups = (f" (sequential {sequential:.2f}, combinational {combinational:.2f}, clock {clock:.2f}, "
+                      f"leakage {leakage:.2f})")
+            added = sequential + combinational + clock + leakage
+            if abs(added - cells) > 0.03:
+                failures.append(f"the power groups of {copy} add up to {added:.2f} mW, "
+                                f"not to its cells' {cells:.2f} mW")
+        lines.append(f"power {copy} at {summary['supply']:.2f} V: cells {cells:.2f} mW{groups}, "
+                     f"macros {macros:.2f} mW (specification), partitions {blocks:.2f} mW, total {total:.2f} mW")
     copy, total = summary["solved"]
     lines.append(f"solved for {copy} at {total:.2f} mW; sources VDD {summary['sources'].get('VDD', 0)}, "
                  f"VSS {summary['sources'].get('VSS', 0)}")

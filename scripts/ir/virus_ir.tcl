@@ -105,6 +105,18 @@ foreach {copy file} $::env(IR_SAIFS) {
     [format %.2f $total_mw]
   puts [format "virus_ir: %s annotates %d of %d pins (%.2f%%), cells %.2f mW, total %.2f mW" $copy $annotated \
     [expr {$annotated + $unannotated}] $share $cells_mw $total_mw]
+
+  # cell power by group
+  # Sequential, combinational and clock are internal and switching power alone, and the leakage of all
+  # three is kept apart, so that the four add up to the cells' figure. OpenSTA gives the ungated part of
+  # the clock tree the clock's own two transitions a cycle in place of the trace, which holds the same.
+  set sequential_mw [expr {1000.0 * ([lindex $powers 4] + [lindex $powers 5])}]
+  set combinational_mw [expr {1000.0 * ([lindex $powers 8] + [lindex $powers 9])}]
+  set clock_mw [expr {1000.0 * ([lindex $powers 12] + [lindex $powers 13])}]
+  set leakage_mw [expr {1000.0 * ([lindex $powers 6] + [lindex $powers 10] + [lindex $powers 14])}]
+  record groups $copy [format %.2f $sequential_mw] [format %.2f $combinational_mw] [format %.2f $clock_mw] \
+    [format %.2f $leakage_mw]
+
   if {$total_mw > $hottest_mw} {
     set hottest $copy
     set hottest_mw $total_mw
