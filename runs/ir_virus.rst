@@ -21,6 +21,94 @@ sub-banks, and consecutive moves and betas are bitwise complements::
 A lane's move and beta registers toggle 4,096 times in the window, once a
 cycle. The run is zero-delay, so glitches are not counted.
 
+Cell power by group
+-------------------
+
+Each level's session also splits the cell power at the traced activity into
+OpenSTA's ``report_power`` groups and writes it to the level's summary (one
+``groups`` line a copy) and to its result lines. The figures below come from the
+scripts of commit bedaf55 on the inputs of the fourth clean run (record
+``llsc_release_fourth``, commit a37584f): its final databases and SPEF, the
+partition's TT Liberty view, and the five SAIF files of its trace, copied into
+our own build folder, so the bench was neither compiled nor run again. ``make
+ir-maps`` ran with these inputs given in ``IR_PART_DB``, ``IR_PART_SPEF``,
+``IR_TOP_DB``, ``IR_TOP_SPEF`` and ``IR_PART_VIEWS``, and with ``-o`` on the
+five SAIF files, so that make used them as they were. The two sessions took
+17 minutes. Both levels passed, and every other result line and both maps came
+out the same as that run's::
+
+    power u_part1 at 0.70 V: cells 20.37 mW (sequential 5.39, combinational 10.52, clock 4.36, leakage 0.10), macros 32.00 mW (specification), partitions 0.00 mW, total 52.37 mW
+    power llsc at 0.70 V: cells 14.62 mW (sequential 4.12, combinational 5.44, clock 5.00, leakage 0.05), macros 10.00 mW (specification), partitions 209.29 mW, total 233.91 mW
+
+Every figure is in mW with the TT libraries at 0.7 V, the clock at 889 ps and
+each level's extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sequential
+     - combinational
+     - clock
+     - leakage
+     - cells
+     - macros
+     - partitions
+     - total
+   * - partition ``u_part1`` (hottest copy)
+     - 5.39
+     - 10.52
+     - 4.36
+     - 0.10
+     - 20.37
+     - 32.00
+     -
+     - 52.37
+   * - partition, the other three copies
+     - 5.33 to 5.38
+     - 10.47 to 10.52
+     - 4.36
+     - 0.10
+     - 20.26 to 20.35
+     - 32.00
+     -
+     - 52.26 to 52.35
+   * - top
+     - 4.12
+     - 5.44
+     - 5.00
+     - 0.05
+     - 14.62
+     - 10.00
+     - 209.29
+     - 233.91
+
+The groups are OpenSTA's, and each takes its activity as follows:
+
+* Sequential: flops and latches, with their internal power and the switching
+  power of their output nets. Data pins take the trace's rates. Clock pins
+  behind a clock gate take the trace's rates too, and those on an ungated
+  branch the clock's own rate.
+* Combinational: every other cell off the clock tree, the hold buffers
+  included, at the trace's rates on every pin. The trace is zero-delay, so
+  glitches are not counted.
+* Clock: the buffers, inverters and clock gates whose every output lies on the
+  clock tree. OpenSTA gives the ungated outputs the clock's two transitions a
+  cycle (one a core cycle on ``ctl_clk``), because it does not carry the trace
+  into the tree, and the outputs behind a clock gate the trace's rates, from
+  none to two transitions a cycle. For the ungated outputs the trace holds the
+  same rate. A probe session that is not part of the flow read 1,402 such cells
+  in the partition (354 outputs at the clock's rate, 1,048 from the trace) and
+  2,495 at the top (890 and 1,605).
+* Leakage: every standard cell, from the Liberty's state-dependent tables
+  weighted by the trace's state probabilities. It is kept apart from the three
+  groups above, which give internal and switching power alone, so the four add
+  up to the cells' figure.
+* Macros: the specification's figures, 5, 4 and 6 mW a macro, and no part of
+  the trace. The fakeram views' own figure, 31.03 mW in the partition, is not
+  used.
+* Partitions (top only): each copy's total from the partition's run.
+
 Fourth clean run
 ----------------
 
@@ -307,13 +395,24 @@ The check
 ---------
 
 ``make ir-maps`` fails when a rail drops more than its level's share, when a
-copy's trace annotates under 95% of its pins, when the workload run does not
+copy's trace annotates under 95% of its pins, when a copy's power groups are
+missing or do not add up to its cells' figure, when the workload run does not
 pass or does not run at one tick a cycle, or when an input is missing,
 including a sign-off source that lies on no strap of its net (sources from
 another layout). ``make ir-maps-fault`` reads a trace that holds the
-partition's clock port alone, which must fail::
+partition's clock port alone, which must fail, as it did on the fourth clean
+run's partition with the scripts of commit bedaf55::
 
-    FAIL ir_virus_llsc_part: u_part0 annotates 0.00% of its pins, under 95%; VDD drops 0.663%, over the share of 0.5%; VSS drops 0.696%, over the share of 0.5%
+    FAIL ir_virus_llsc_part: u_part0 annotates 0.00% of its pins, under 95%; VDD drops 0.807%, over the share of 0.5%; VSS drops 0.841%, over the share of 0.5%
+
+The groups are taken from OpenSTA's power list by position, and their sum
+shows that the list still has the layout that the script reads. Both failing
+cases were run by hand with ``scripts/ir/ir_map.py``, on the fourth clean run's
+own partition summary, written before the groups, and on a copy of this run's
+summary with ``u_part2``'s clock figure set to 0::
+
+    FAIL ir_virus_llsc_part: no power groups for u_part0; no power groups for u_part1; no power groups for u_part2; no power groups for u_part3
+    FAIL ir_virus_llsc_part: the power groups of u_part2 add up to 15.95 mW, not to its cells' 20.31 mW
 
 Not run or not checked
 ----------------------
@@ -326,3 +425,7 @@ Not run or not checked
 * The partition is solved alone, with the top's M7 crossings as ideal sources,
   and the top sees each partition as a block that draws its power at its pins.
 * Glitch power, and current density (the PDK gives no limit).
+* The power groups were split on the fourth clean run's trace only. The trace
+  was not built or run again for them, and no later build was measured.
+* Power is given at TT alone. The groups check has no case in ``make
+  ir-maps-fault``, and its two failing cases were run by hand.

@@ -111,7 +111,7 @@ within the 20 minutes that CI aims at.
 | `make part-early`, `make top-early` | `signoff run --early` on the placed database |
 | `make hier-timing`, `hier-skew`, `hier-ir`, `hier-fault` | flat timing of both levels in sta (every mode, SS and FF), core-clock skew across the hierarchy, IR drop summed over the levels, and each on its bad input |
 | `make sims` | scan shift, memory BIST and four-state reset simulations, with their failing cases |
-| `make ir-maps`, `ir-maps-fault` | static IR drop of both levels at power-virus activity from the bench's workload trace, with maps in `build/ir/maps` |
+| `make ir-maps`, `ir-maps-fault` | static IR drop of both levels at power-virus activity from the bench's workload trace, with maps in `build/ir/maps`, and each level's cell power at that activity by group (sequential, combinational, clock, leakage) beside the macros at the specification's figures |
 | `make views-check`, `views-check-fault` | reads every hand-off view back (LEF, Liberty with netlist, SPEF and SDC, GDS) |
 | `make vt-share`, `vt-share-fault` | SLVT share over every instance, each partition copy counted |
 | `make wells-check`, `wells-check-fault` | every n-well of the partition's and the top's GDS reaches a tap; stands in for sign-off's wells item at the top (a `tool:` row) |
