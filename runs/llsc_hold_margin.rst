@@ -66,9 +66,12 @@ Fix
   cells is reordered the same way (``scan_reorder``).
 * Hold repair takes ``HB4xp67`` for the pins that need more than an ``HB1xp67`` gives and
   ``HB1xp67`` for the rest (``repair_hold_sized``).
-* The partition's hold margin is 9 ps at both stages, above the largest global-route error
-  measured. Its inputs are repaired against an arrival 10 ps earlier than sign-off's, for the
-  13.9 ps that sign-off took from ``scan_in[7]``, to keep 5 ps at sign-off.
+* The partition's margin at both stages is 9 ps on shift paths between flops of one leaf, above
+  the largest global-route error measured, and 15 ps elsewhere. The 6 ps more is for flat timing
+  across the levels, which read hold inside the block 4 to 6 ps worse than the block alone. A
+  shift path inside a leaf shares the whole clock path to the leaf, so neither error shows in it.
+  The inputs are repaired against an arrival 10 ps earlier than sign-off's, for the 13.9 ps that
+  sign-off took from ``scan_in[7]``, to keep 5 ps at sign-off.
 * The top's margin is 12 ps. The top was not measured the same way in time: its global-route
   estimate read up to 33 ps above extraction on release 1.0, mostly on shift paths between leaves
   that the new order removes.
@@ -77,7 +80,9 @@ Partition trial
 ---------------
 
 The trial ran the partition's clock, route, ECO and final stages from release 1.0's placed
-database (``llsc_part/place.odb`` of the fourth clean run) at 5 cores.
+database (``llsc_part/place.odb`` of the fourth clean run) on three cores, with the flow as
+committed. ``signoff run signoff/llsc_part.toml --only timing`` then passed all eight of its
+checks on the trial's database.
 
 .. list-table::
    :header-rows: 1
@@ -91,33 +96,34 @@ database (``llsc_part/place.odb`` of the fourth clean run) at 5 cores.
    * - worst scan-input hold before repair
      - -38.4 ps
      - -45.0 ps (a chain head)
-   * - chain wire, driver to load
+   * - chain wire before repair, driver to load
      - 10,308 um
      - 32,198 um
    * - worst scan-input setup slack at the core clock, after the clock stage
      - +262.3 ps
-     - +239.7 ps
+     - +245.6 ps
    * - hold cells in the final database
      - 4,707 ``HB4xp67``
-     - 475 ``HB1xp67``
-   * - hold cells ending at a scan input
-     - 4,279
-     - 43
-   * - placed instances
+     - 575 (60 ``HB4xp67``)
+   * - hold cells ending at a scan input, at a data input
+     - 4,279, 2
+     - 78, 20
+   * - placed instances, taps left out
      - 37,847
-     - 33,613
-   * - sign-off setup, ``--only timing``
+     - 33,716
+   * - sign-off setup
      - +18.3 ps
-     - +8.3 ps
+     - +12.3 ps
    * - sign-off hold, worst partition input
      - +0.3 ps (``scan_in[7]``, SS)
-     - +6.7 ps (``scan_in[7]``, SS)
-   * - sign-off hold, worst
-     - +0.3 ps
-     - +4.7 ps (FF, an edge-fetch macro input)
+     - +5.7 ps (``scan_in[7]``, SS)
+   * - sign-off hold at FF
+     - +2.6 ps
+     - +9.4 ps (an edge-fetch macro input)
 
-The ``--only timing`` run of the trial passed all eight of its checks. The trial's repair used
-``HB1xp67`` alone, before ``repair_hold_sized`` was written.
+The remaining hold cells mostly end at macro inputs, which need 50 ps of hold. An earlier trial
+with one 9 ps margin on every path and ``HB1xp67`` alone ended with 475 hold cells and sign-off
+hold +4.7 ps at FF.
 
 Top clock stage
 ---------------

@@ -500,3 +500,20 @@ proc scan_report {label margin} {
     $label $pins $under $margin $worst_hold $worst_setup $length]
   puts "scan $label: hold slack under 0, 5, 10, 15, 20, 25 ps: [dict values $bins]"
 }
+
+# Scan inputs fed by a flop on the same leaf net. Such a shift path shares the whole clock path to the
+# leaf, so the errors of the tree's estimate cancel in it.
+proc scan_leaf_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] \
+        && [[[$iterm getInst] findITerm CLK] getNet] eq $leaf} {
+        lappend pins [get_pins [$inst getName]/SI]
+      }
+    }
+  }
+  return $pins
+}

@@ -179,8 +179,12 @@ report_worst_slack -min -digits 1
 report_checks -path_delay min -scenes ff -group_path_count 10 > $reports/clock_hold_before.txt
 
 # repair and legalisation
-# The hold margin is the one at global route, which repairs again.
+# The hold margins are those at global route, which repairs again.
 repair_timing -setup -setup_margin 5
+set leaf_pins [scan_leaf_pins]
+set_false_path -hold -to $leaf_pins
+repair_hold_sized 15
+unset_path_exceptions -hold -to $leaf_pins
 repair_hold_sized 9
 repair_timing -setup -setup_margin 5
 detailed_placement

@@ -29,8 +29,13 @@ global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 15
 # The global-route estimate read hold up to 8.1 ps above extraction on release 1.0's partition, at
-# every endpoint within 30 ps of a miss (record llsc_hold_margin). The partition inputs get more in
-# the flow's constraints.
+# every endpoint within 30 ps of a miss (record llsc_hold_margin), so shift paths inside a leaf get
+# 9 ps. Every other path gets 6 ps more, since flat timing across the levels read hold inside the
+# block 4 to 6 ps worse than the block alone. The partition inputs get more in the flow's constraints.
+set leaf_pins [scan_leaf_pins]
+set_false_path -hold -to $leaf_pins
+repair_hold_sized 15
+unset_path_exceptions -hold -to $leaf_pins
 repair_hold_sized 9
 detailed_placement
 check_placement
