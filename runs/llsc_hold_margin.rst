@@ -72,9 +72,9 @@ Fix
   shift path inside a leaf shares the whole clock path to the leaf, so neither error shows in it.
   The inputs are repaired against an arrival 10 ps earlier than sign-off's, for the 13.9 ps that
   sign-off took from ``scan_in[7]``, to keep 5 ps at sign-off.
-* The top's margin is 12 ps. The top was not measured the same way in time: its global-route
-  estimate read up to 33 ps above extraction on release 1.0, mostly on shift paths between leaves
-  that the new order removes.
+* The top keeps 25 ps on every path but the shift paths inside a leaf, which get 12 ps. Its
+  global-route estimate read up to 33 ps above extraction on release 1.0, on shift paths between
+  leaves and on data paths, and was not measured on shift paths inside a leaf.
 
 Partition trial
 ---------------
@@ -128,7 +128,8 @@ hold +4.7 ps at FF.
 Top clock stage
 ---------------
 
-Three trials of the top's clock stage from release 1.0's placed database:
+Three trials of the top's clock stage from release 1.0's placed database, with one margin on every
+path (before the top's margin was split):
 
 .. list-table::
    :header-rows: 1

@@ -79,6 +79,13 @@ report_checks -path_delay max -scenes ss -group_path_count 10 > $reports/groute_
 # design is routed again from the start instead.
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 5
+# Release 1.0's global-route estimate read hold up to 33 ps above extraction on shift paths between
+# leaves and on data paths, and signed off at +15.6 ps with 25 ps here. Shift paths inside a leaf
+# share the clock path to the leaf and get 12 ps (record llsc_hold_margin).
+set leaf_pins [scan_leaf_pins]
+set_false_path -hold -to $leaf_pins
+repair_hold_sized 25 -max_buffer_percent 35
+unset_path_exceptions -hold -to $leaf_pins
 repair_hold_sized 12 -max_buffer_percent 35
 detailed_placement
 check_placement
@@ -91,9 +98,12 @@ if {[clock_trim $insertion "clock trim after repair"] > 0} {
   global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_trim.rpt -verbose
 }
 # Hold once more after the last trim. The third build repaired hold before its trims and signed off
-# at +4.3 ps against the flow's margin, then 25 ps.
+# at +4.3 ps against the flow's 25 ps margin.
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
+set_false_path -hold -to $leaf_pins
+repair_hold_sized 25 -max_buffer_percent 35
+unset_path_exceptions -hold -to $leaf_pins
 repair_hold_sized 12 -max_buffer_percent 35
 detailed_placement
 check_placement
