@@ -18,9 +18,14 @@ The partition passes its whole ``signoff run`` on that build (SIGNOFF PASS,
 28 checks, and 29 with the release bars). The top's verdict on the same
 build is in the README.
 
-Release 1.0 goes out from the fourth clean ``make signoff`` (record
-``llsc_release_fourth``, commit a37584f, 2026-12-27). It has the same
-partition layout, and the same top up to detailed route; its cell ECO differs
+Release 1.0.1 goes out from the fifth clean ``make signoff`` (record
+``llsc_release_fifth``, commit 8d5a4b1, 2026-12-27), with both levels signed
+off and their release runs passed. Its top differs from release 1.0's only in
+the masters of the taps and fill cells, so every figure below holds for both.
+Release 1.0 went out from the fourth clean ``make signoff`` (record
+``llsc_release_fourth``, commit a37584f, 2026-12-27), with the top not signed
+off. That build has the same partition layout as the one above, and the same
+top up to detailed route; its cell ECO differs
 in a few sizes and threshold voltages on the scan feeds into P3. Its views
 read back with the figures given below: setup +12.1 ps and hold +22.2 ps in
 ``func`` at SS through the views, and the same clock insertion at each

@@ -299,6 +299,24 @@ on the typical-only SRAM model are estimates.
      - 0
      - 0 beyond stock at both levels, 0 router markers
      - 31,356 top and 37,841 partition placed cells, 182,720 in all
+   * - `llsc_tap_master <llsc_tap_master.rst>`_, the wells item at the top: one tap master
+     - top
+     - probe of the fourth clean run's GDS by tap master; ``--only lvs`` on a copy with the top's taps swapped
+     - not run
+     - not run
+     - not run
+     - not run
+     - LVS 7 of 7 on the copy
+     - 8,735 top taps to ``TAPCELL_ASAP7_75t_L``
+   * - `llsc_release_fifth <llsc_release_fifth.rst>`_, fifth clean ``make signoff``, release 1.0.1
+     - both
+     - both levels from an empty build to GDS and views, both sign-offs with ``--record`` and ``--release``, own checks
+     - +12.1 (top), +18.3 (partition), +8.5 (flat, SS)
+     - 0
+     - +15.6 (top, FF), +0.3 (partition)
+     - 0
+     - 0 beyond stock at both levels, LVS 7 of 7 at both, 0 router markers
+     - 31,356 top and 37,841 partition placed cells, 182,720 in all
    * - `llsc_view_error <llsc_view_error.rst>`_, partition views with derated checks on slew tables
      - partition views, top
      - views made again from the fourth clean run's final partition database and timed with its top
@@ -308,3 +326,12 @@ on the typical-only SRAM model are estimates.
      - not run
      - not run
      - not run
+   * - `llsc_hold_margin <llsc_hold_margin.rst>`_, scan order along the clock tree, hold repair sized to need
+     - partition, top
+     - partition from release 1.0's placement to its final database, sign-off timing; three trials of the top's clock stage
+     - +12.3 (partition)
+     - 0
+     - +5.7 (partition, ``scan_in[7]``), +9.4 (partition, FF)
+     - not run
+     - not run
+     - 33,716 partition placed cells, 575 hold cells (78 on scan inputs) against 4,707

@@ -128,8 +128,9 @@ hold +4.7 ps at FF.
 Top clock stage
 ---------------
 
-Three trials of the top's clock stage from release 1.0's placed database, with one margin on every
-path (before the top's margin was split):
+Four trials of the top's clock stage from release 1.0's placed database. The first three had one
+margin on every path, and the fourth is the flow as committed, with the partition views of the
+partition trial:
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +160,11 @@ path (before the top's margin was split):
      - 1,076 (235 ``HB4xp67``)
      - 454
      - 25,363
+   * - reordered, sized, 12 ps inside a leaf and 25 ps elsewhere (the flow as committed)
+     - 421
+     - 2,207 (347 ``HB4xp67``)
+     - 1,161
+     - 26,508
 
 After the reorder, 4,305 scan inputs sat under 20 ps and 650 under 15 ps, nearly all between flops
 of one leaf, so the margin decides the count.

@@ -12,32 +12,39 @@ core clock.
 
 ![routed top level of the clean run: the four partitions in the two arms of the L, the index macros and top cells in the hub](runs/llsc_route.png)
 
-**Status: partition signed off and released; top not signed off, on one
-`tool:` row.** The RTL passes its testbench at both levels and is frozen. The
-fourth clean `make signoff` (record `llsc_release_fourth`, commit a37584f,
-2026-12-27) built both levels from an empty build folder in one invocation and
-ran both sign-offs and every own check on that one build. The partition gives
-SIGNOFF PASS (28 checks), and SIGNOFF PASS with the release bars (29), on that
-build. The top gives `SIGNOFF OPEN llsc (not signed off)`: 28 checks pass,
-setup and hold included (+12.1 ps, +15.6 ps), and `lvs` is open on the wells
-`tool:` row alone, where sign-off reports n-wells without a tap along P1's
-centre line that the project's own wells check does not find. The top is
-therefore not signed off, its release run was not made (it fails any open
-item), and release 1.0 of `llsc` goes out from this build's database with that
-item listed. Every own check passes on this build, flat timing across the
-levels included (+8.5 ps at SS, after the ECO's margin for the partition
-views, record `llsc_view_margin`), and `make signoff` ended with exit status 0
-(08:22). What is open stands in `signoff/pending` and under Open items.
+**Status: both levels signed off, release 1.0.1.** The RTL passes its
+testbench at both levels and is frozen. The fifth clean `make signoff`
+(record `llsc_release_fifth`, commit 8d5a4b1, 2026-12-27) built both levels
+from an empty build folder in one invocation and ran both sign-offs and every
+own check on that one build. It gives SIGNOFF PASS at `llsc_part` (28 checks)
+and at `llsc` (29 checks), and `signoff run --release` passes at both
+levels on the same build (SIGNOFF PASS, 29 and 30 checks). Every own check passes, flat timing across
+the levels included (+8.5 ps at SS). The top's last open item, `lvs` wells,
+came from the design's two tap masters (record `llsc_tap_master`): the top now
+places the partition's `TAPCELL_ASAP7_75t_L`, and its layout is otherwise
+release 1.0's. The pending list `signoff/pending` is empty.
+
+## Releases
+
+| release | commit | date | record | state |
+|---|---|---|---|---|
+| 1.0 | a37584f | 2026-12-27 | `llsc_release_fourth` | partition signed off; top SIGNOFF OPEN on the wells row, so the top went out not signed off and without a release run |
+| 1.0.1 | 8d5a4b1 | 2026-12-27 | `llsc_release_fifth` | both levels SIGNOFF PASS, `--release` passes at both; the same partition as 1.0, the top with one tap master |
+
+Each release is built again by `make signoff` at its commit. HEAD carries the
+work towards release 1.1 (Open items), which changes the flow at both levels:
+`make` at HEAD builds a different layout from 1.0.1's.
 
 The RTL is frozen at commit d181070. After it, an RTL change needs a reason
 from a report, a review or a failing test; none was needed since.
 
 ## Targets and results
 
-Every figure comes from the fourth clean run (record `llsc_release_fourth`,
-commit a37584f, 2026-12-27) unless its row names another run. Its partition is
-the layout of release 1.0 of `llsc_part`, and its top is the same as the
-third clean run's up to detailed route. Sign-off figures are from `signoff run
+Every figure comes from the fifth clean run (record `llsc_release_fifth`,
+commit 8d5a4b1, 2026-12-27), the build of release 1.0.1, unless its row names
+another run. Its partition is release 1.0's layout, and its top differs from
+release 1.0's only in the masters of the taps and fill cells, so its figures
+match release 1.0's but for the wells. Sign-off figures are from `signoff run
 --record` at each level (`runs/signoff.csv`), the others from the own checks
 that `make signoff` ran on the same build. Bench, coverage and mutant figures
 are from the sign-off runs on the RTL, which CI reruns on every commit.
@@ -68,7 +75,7 @@ are from the sign-off runs on the RTL, which CI reruns on every commit.
 | memory BIST on the final netlists | under 50,000 cycles | partition, all backgrounds: 40,967; index pair, solid: 40,984; each fault case fails as it must | `make bist-sim-part bist-sim-top` |
 | no unknown control output after reset | Icarus four-state run | passes on the RTL and on the top netlist (236 cycles) | `make xsim-top` |
 | DRC, LVS, routing, partition | no marker beyond a stock block's | DRC 0 beyond stock, LVS 7 of 7, router 0 | sign-off |
-| DRC, LVS, routing, top | as above | DRC 0 beyond stock, router 0, no open or short; LVS passes every item but wells, a `tool:` row (1,112 n-wells), where `make wells-check` passes (2,796 n-wells) | sign-off, `make wells-check` |
+| DRC, LVS, routing, top | as above | DRC 0 beyond stock, router 0, LVS 7 of 7, wells included | sign-off |
 | hand-off views read back | every view | pass, 14 of 14: LEF of both levels, Liberty at SS, TT and FF, netlist with SPEF and SDC in nine sessions (setup +12.1 ps, hold +22.2 ps in `func` at SS), GDS with an empty notch; each damaged view fails | `make views-check` |
 | mutants | 85% of 30, 70% of 20 | partition 90%, 90%; top 86.7%, 95% | sign-off `mutants` |
 | coverage | 90% lines and branches | partition 99.57%, 99.48%; top 99.57%, 99.29% | sign-off `coverage` |
@@ -77,9 +84,11 @@ are from the sign-off runs on the RTL, which CI reruns on every commit.
 Placed instances, fill and taps left out: 37,841 in the partition and 31,356
 standard cells at the top, 182,720 in all with the four copies. The
 specification estimated about 116,000 (25,000 a partition and 16,000 at the
-top); the partition's hold buffers on scan paths and the top's 1,165 hold
-buffers at its clock stage, with the scan, clock-tree and repair buffers at
-both levels, account for most of the difference.
+top). Hold cells account for most of the difference: counted in the final
+databases, 4,707 in the partition (4,279 of them on scan inputs) and 6,898 at
+the top (6,311 on scan inputs). The repair log's count of inserted hold
+buffers gives far fewer (250 at the partition's clock stage, 1,165 at the
+top's) than the databases hold (record `llsc_hold_margin`).
 
 ## Building and testing
 
@@ -114,7 +123,7 @@ within the 20 minutes that CI aims at.
 | `make ir-maps`, `ir-maps-fault` | static IR drop of both levels at power-virus activity from the bench's workload trace, with maps in `build/ir/maps`, and each level's cell power at that activity by group (sequential, combinational, clock, leakage) beside the macros at the specification's figures |
 | `make views-check`, `views-check-fault` | reads every hand-off view back (LEF, Liberty with netlist, SPEF and SDC, GDS) |
 | `make vt-share`, `vt-share-fault` | SLVT share over every instance, each partition copy counted |
-| `make wells-check`, `wells-check-fault` | every n-well of the partition's and the top's GDS reaches a tap; stands in for sign-off's wells item at the top (a `tool:` row) |
+| `make wells-check`, `wells-check-fault` | every n-well of the partition's and the top's GDS reaches a tap of any master; run by hand, and no longer part of `make signoff` since sign-off's own wells item passes at the top |
 | `make floorplan-check`, `floorplan-final` | floorplan and scan targets (utilization, channels, pins, macros, chains) |
 | `make model` | Murphi models of the merge and the sub-bank pipeline (needs rumur; outside CI) |
 
@@ -144,12 +153,12 @@ Python 3 with pytest, and rumur for `make model`.
 
 | item | state |
 |---|---|
-| flat timing | closed on the fourth clean run (+8.5 ps at SS). The top's flow times the partitions through their views, which read 20.8 to 48.6 ps more slack than flat timing at the partition inputs; the ECO's setup repair therefore works with 50 ps more uncertainty at the partitions' clock pins (record `llsc_view_margin`). The views' own error, largest on the scan inputs through their hold buffers, is not fixed |
-| top LVS, wells | a `tool:` row: sign-off reports 1,112 n-wells without a tap along P1's centre line (x = 183.18 um) on the clean runs `llsc_release`, `llsc_release_third` and `llsc_release_fourth`, as on every earlier build, while P0, the same GDS cell in the same orientation, reports none, and the partition passes alone. Tried again with signoff 1.6d on the fourth build (1,116) and on those clean runs (1,112 each). The message's hint "fill every row" has been in it since the second build and stands in the partition's passing line too; the top's 3,195 rows are filled end to end (0 um unfilled, read from the third clean run's final DEF with a probe script that is not part of the flow). `make wells-check` stands in and passes. The top can reach SIGNOFF OPEN only, and no top release run was made |
-| clean `make signoff` in one piece | done on the fourth clean run, in one invocation from an empty build folder. The same day's three earlier starts were stopped within their first hour, in the partition's flow: two when a trial of the ECO showed a fault in it, one to run two own checks at a time (record `llsc_release_fourth`). HEAD differs from the run's commit in documents and in comments of the ECO scripts, so `make` at HEAD runs the ECO stage again |
+| flat timing | closed on the fourth and fifth clean runs (+8.5 ps at SS). The top's flow times the partitions through their views, which read 20.8 to 48.6 ps more slack than flat timing at the partition inputs; the ECO's setup repair therefore works with 50 ps more uncertainty at the partitions' clock pins (record `llsc_view_margin`). The views' own error is not fixed on release 1.0.1; record `llsc_view_error` finds it in the derates that the timing model leaves out and, on the scan inputs, in the launch reference. At HEAD the views carry derated checks on slew tables and the ECO's margin is 4 ps at the clock pins plus 21 ps on the scan feeds (record `llsc_view_error`), not yet built through the top |
+| release 1.1, area and power | in progress at HEAD. The partition's chains are stitched again along the clock tree and the top's reordered in place, hold repair takes `HB4xp67` only where an `HB1xp67` is too short, and the margins come from the measured estimate error (record `llsc_hold_margin`). A partition trial from release 1.0's placement passed sign-off timing (setup +12.3 ps, hold +5.7 ps at `scan_in[7]`) with 575 hold cells (78 on scan inputs, 4,279 in release 1.0) and 33,716 placed instances (37,847). The top ran through its clock stage only (2,207 hold cells there against 6,757, 1,161 of them on scan inputs), so HEAD's flow has not been through the top's routing, ECO or sign-off, the flat check, or a clean `make signoff`; `make ir-maps` now reports cell power by group, measured so far on release 1.0's build only (record `ir_virus`). Partition outputs are not fixed in the views: their clock-to-output arcs hold only the longest path, which the top uses for hold too, so hold through them reads up to 27.1 ps optimistic on scan outputs and 18.6 ps on others |
+| clean `make signoff` in one piece | done on the fourth and fifth clean runs, each in one invocation from an empty build folder; the fifth ran without a stop (record `llsc_release_fifth`). `make wells-check` has left `make signoff` since, so `make signoff` at HEAD runs one own check and its fault case fewer |
 | own checks under `make signoff` | run two at a time beside the top's sign-off since commit a37584f; the IR sum comes last and read both reports on the fourth clean run |
 | cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The ECO's setup repair sizes and swaps threshold voltages only, since its buffer removal stopped the global router (GRT-0703) in a trial; a path that needs a new buffer after the route goes back upstream (record `llsc_view_margin`). The ECO's own slack reports keep its 50 ps margin on partition captures, since the SDC read again does not clear a pin's uncertainty; sign-off and the flat check do not have it |
-| partition input hold at sign-off | +0.3 ps at SS on `scan_in[7]`, an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver |
+| partition input hold at sign-off | +0.3 ps at SS on `scan_in[7]` in release 1.0.1 (+5.7 ps in the partition trial at HEAD), an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver |
 | clock trim at global route | each trim leaves the partition pins later and the top's roots follow; it converges, but the cause is not found |
 | L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
 | CI time | 9 min 48 s from a clean clone of commit c259533 with an empty HOME on an otherwise idle machine, 10 min 34 s at 8700749 beside a place-and-route run, and 11 min 2 s at b0b97f6 on an idle machine, within the 20-minute aim |
