@@ -501,19 +501,45 @@ proc scan_report {label margin} {
   puts "scan $label: hold slack under 0, 5, 10, 15, 20, 25 ps: [dict values $bins]"
 }
 
-# Scan inputs fed by a flop on the same leaf net. Such a shift path shares the whole clock path to the
-# leaf, so the errors of the tree's estimate cancel in it.
+# Scan inputs fed by a flop on the same leaf net, directly or through hold cells. Such a shift path
+# shares the whole clock path to the leaf, so the errors of the tree's estimate cancel in it.
 proc scan_leaf_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set leaf [[$inst findITerm CLK] getNet]
-    foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] \
-        && [[[$iterm getInst] findITerm CLK] getNet] eq $leaf} {
-        lappend pins [get_pins [$inst getName]/SI]
-      }
+    set driver [net_driver [[$inst findITerm SI] getNet]]
+    while {$driver ne "" && [string match HB* [[$driver getMaster] getName]]} {
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne "" && [string match SDFH* [[$driver getMaster] getName]] \
+      && [[$driver findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+      lappend pins [get_pins [$inst getName]/SI]
     }
   }
   return $pins
+}
+
+# The instance that drives a net, or nothing for a port or an undriven net
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Sized hold repair with one margin for the shift paths inside a leaf and another for every other path
+proc repair_hold_leaves {margin leaf_margin args} {
+  set leaf_pins [scan_leaf_pins]
+  if {[llength $leaf_pins] == 0} {
+    error "repair_hold_leaves: no scan input is fed from its own leaf"
+  }
+  set_false_path -hold -to $leaf_pins
+  repair_hold_sized $margin {*}$args
+  unset_path_exceptions -hold -to $leaf_pins
+  repair_hold_sized $leaf_margin {*}$args
 }

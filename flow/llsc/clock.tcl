@@ -287,11 +287,7 @@ repair_timing -setup -setup_margin 5
 # Shift paths inside a leaf get 12 ps, the rest 25 ps, as at global route. The cap is raised above
 # a fifth of the instances (RSZ-0060), which release 1.0's 6,617 hold buffers on scan inputs had
 # passed.
-set leaf_pins [scan_leaf_pins]
-set_false_path -hold -to $leaf_pins
-repair_hold_sized 25 -max_buffer_percent 35
-unset_path_exceptions -hold -to $leaf_pins
-repair_hold_sized 12 -max_buffer_percent 35
+repair_hold_leaves 25 12 -max_buffer_percent 35
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement

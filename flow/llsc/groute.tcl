@@ -82,11 +82,7 @@ repair_timing -setup -setup_margin 5
 # Release 1.0's global-route estimate read hold up to 33 ps above extraction on shift paths between
 # leaves and on data paths, and signed off at +15.6 ps with 25 ps here. Shift paths inside a leaf
 # share the clock path to the leaf and get 12 ps (record llsc_hold_margin).
-set leaf_pins [scan_leaf_pins]
-set_false_path -hold -to $leaf_pins
-repair_hold_sized 25 -max_buffer_percent 35
-unset_path_exceptions -hold -to $leaf_pins
-repair_hold_sized 12 -max_buffer_percent 35
+repair_hold_leaves 25 12 -max_buffer_percent 35
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_repair.rpt -verbose
@@ -101,10 +97,7 @@ if {[clock_trim $insertion "clock trim after repair"] > 0} {
 # at +4.3 ps against the flow's 25 ps margin.
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
-set_false_path -hold -to $leaf_pins
-repair_hold_sized 25 -max_buffer_percent 35
-unset_path_exceptions -hold -to $leaf_pins
-repair_hold_sized 12 -max_buffer_percent 35
+repair_hold_leaves 25 12 -max_buffer_percent 35
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_hold.rpt -verbose

@@ -181,11 +181,7 @@ report_checks -path_delay min -scenes ff -group_path_count 10 > $reports/clock_h
 # repair and legalisation
 # The hold margins are those at global route, which repairs again.
 repair_timing -setup -setup_margin 5
-set leaf_pins [scan_leaf_pins]
-set_false_path -hold -to $leaf_pins
-repair_hold_sized 15
-unset_path_exceptions -hold -to $leaf_pins
-repair_hold_sized 9
+repair_hold_leaves 15 9
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement

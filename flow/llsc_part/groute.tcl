@@ -32,11 +32,7 @@ repair_timing -setup -setup_margin 15
 # every endpoint within 30 ps of a miss (record llsc_hold_margin), so shift paths inside a leaf get
 # 9 ps. Every other path gets 6 ps more, since flat timing across the levels read hold inside the
 # block 4 to 6 ps worse than the block alone. The partition inputs get more in the flow's constraints.
-set leaf_pins [scan_leaf_pins]
-set_false_path -hold -to $leaf_pins
-repair_hold_sized 15
-unset_path_exceptions -hold -to $leaf_pins
-repair_hold_sized 9
+repair_hold_leaves 15 9
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
