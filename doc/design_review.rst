@@ -413,3 +413,14 @@ build's reports in the same way, and each fixes a case that failed there.
        signoff``.
      - Sign-off ``lvs`` at the top on the fifth clean run
        (``llsc_tap_master``, ``llsc_release_fifth``).
+   * - C11
+     - The top's cell ECO repaired hold at 15 ps on every endpoint, so it
+       gave 445 hold cells to shift paths inside a leaf that global route
+       had left at 12 ps on purpose; the top ended with 1,625 hold cells on
+       scan inputs on the sixth clean run.
+     - minor
+     - The ECO repairs shift paths inside a leaf at 9 ps and the rest at
+       15 ps. Not yet in a clean run.
+     - Trial of the ECO stage on the sixth clean run's routed database:
+       1,160 on scan inputs, ``--only timing`` and flat timing pass
+       (``llsc_hold_margin``).

@@ -335,3 +335,21 @@ on the typical-only SRAM model are estimates.
      - not run
      - not run
      - 33,716 partition placed cells, 575 hold cells (78 on scan inputs) against 4,707
+   * - `llsc_release_sixth <llsc_release_sixth.rst>`_, sixth clean ``make signoff``, the issue-17 flow
+     - both
+     - both levels from an empty build to GDS and views, both sign-offs with ``--record``, the partition's ``--release``, own checks, views against flat timing
+     - +13.6 (top), +12.3 (partition), +9.2 (flat, SS)
+     - 0
+     - +14.8 (top, FF), +5.7 (partition), +9.8 (flat, FF)
+     - 0
+     - 0 beyond stock at both levels, LVS 7 of 7 at both, 0 router markers
+     - 27,471 top and 33,710 partition placed cells, 162,311 in all; hold cells 2,850 top, 575 partition
+   * - `llsc_hold_margin <llsc_hold_margin.rst>`_, attempt 2: the top's ECO with the leaf split
+     - top
+     - the ECO stage alone on the sixth clean run's routed database, ``--only timing``, flat timing
+     - +13.1 (top), +9.5 (flat, SS)
+     - 0
+     - +11.1 (top, FF), +9.8 (flat, FF)
+     - 0 after the ECO's route
+     - not run
+     - 27,012 top placed cells, 2,385 hold cells (1,160 on scan inputs)

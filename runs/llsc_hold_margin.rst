@@ -169,7 +169,142 @@ partition trial:
 After the reorder, 4,305 scan inputs sat under 20 ps and 650 under 15 ps, nearly all between flops
 of one leaf, so the margin decides the count.
 
-Not run
--------
+Sixth clean run
+---------------
 
-The top through routing, ECO and sign-off with these changes, and a clean ``make signoff``.
+The sixth clean ``make signoff`` (record ``llsc_release_sixth``, commit c838788) built both levels
+with these changes. The partition came out the same as the trial above: 575 hold cells (60
+``HB4xp67``), 33,716 placed instances, sign-off setup +12.3 ps and hold +5.7 ps. The scan figures
+are those that ``scan_report`` wrote in each level's clock stage, on the chains as placement
+stitched them, after the re-stitch or reorder, and after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, point
+     - scan inputs under the margin
+     - worst hold (ps)
+     - worst setup at the core clock (ps)
+     - chain wire, driver to load (um)
+   * - ``llsc_part``, placed (9 ps)
+     - 3,120 of 4,987
+     - -48.4
+     - +328.9
+     - 10,308
+   * - ``llsc_part``, re-stitched
+     - 39
+     - -45.0
+     - +319.4
+     - 32,198
+   * - ``llsc_part``, repaired
+     - 0
+     - +13.6
+     - +245.6
+     - 31,724
+   * - ``llsc``, placed (12 ps)
+     - 4,895 of 6,470
+     - -68.5
+     - +435.6
+     - 40,109
+   * - ``llsc``, reordered
+     - 393
+     - -54.3
+     - +428.6
+     - 55,900
+   * - ``llsc``, repaired
+     - 0
+     - +13.6
+     - +221.4
+     - 49,665
+
+Hold cells in the top's stage databases, counted by the same probe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - placed instances
+     - hold cells
+     - ending at a scan input
+   * - clock
+     - 26,496
+     - 2,068 (381 ``HB4xp67``)
+     - 1,105
+   * - global and detailed route
+     - 27,009
+     - 2,382 (381 ``HB4xp67``)
+     - 1,159
+   * - final
+     - 27,477
+     - 2,850 (381 ``HB4xp67``)
+     - 1,625
+
+The release 1.0 top held 6,898 hold cells, 6,311 on scan inputs, so the top's count fell by 74%.
+It is still above the 1,165 of the issue's target, which is the repair log's count at release 1.0's
+clock stage, not the database's.
+
+**The ECO's blanket margin.** The cell ECO repairs hold at 15 ps on every endpoint against the
+extracted wires, and added 445 hold cells. A probe session on the ECO's starting point (the swapped
+database and the routed SPEF) read the scan inputs' hold slack by kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan inputs
+     - pins
+     - worst (ps)
+     - under 12 ps
+     - under 15 ps
+     - under 20 ps
+   * - fed from the same leaf
+     - 5,205
+     - +11.1
+     - 2
+     - 443
+     - 3,735
+   * - other
+     - 1,265
+     - +2.3
+     - 1
+     - 2
+     - 5
+
+Global route had left the shift paths inside a leaf at 12 ps by its estimate, on purpose, and the
+ECO then gave 443 of them a cell for the last 3 ps. Extraction read them at most 1 ps under the
+estimate's 12 ps.
+
+**Attempt 2, ECO with the leaf split.** The ECO now repairs the shift paths inside a leaf at 9 ps,
+the partition's figure, and every other endpoint at 15 ps as before, each followed by its delay-cell
+step (``flow/llsc/eco.tcl``). A trial of the ECO stage alone on the sixth clean run's routed
+database (the same route, views and partition) inserted 2 hold cells in its first round instead of
+445. Its final database, counted by the same probe, and the checks run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth clean run
+     - ECO with the leaf split
+   * - top placed instances, taps and fill left out
+     - 27,477
+     - 27,012
+   * - top hold cells, ending at a scan input
+     - 2,850, 1,625
+     - 2,385, 1,160
+   * - ``signoff run --only timing``: setup, hold SS / FF (ps)
+     - +13.6, +17.2 / +14.8
+     - +13.1, +18.1 / +11.1 (8 of 8 passed)
+   * - flat timing, ``func``: setup SS, hold SS / FF (ps)
+     - +9.2, +13.5 / +9.8
+     - +9.5, +16.5 / +9.8
+   * - skew across the levels, SS / FF (ps)
+     - 84.9 / 63.6
+     - 88.3 / 63.5
+
+The trial's flat check was read from its ``func`` and ``shift`` sessions at SS and FF as they
+finished; the trial's DRC, LVS and the top's other sign-off checks were not run. 1,160 is under the
+issue's 1,165 by five cells, so the target holds with almost no room; the top's clock and
+global-route stages still repair the shift paths inside a leaf at 12 ps, a figure that was never
+measured at the top. A third attempt would measure the estimate against extraction on those paths
+(this build's routed database read them at most 1 ps under the estimate at the worst pin) and lower
+the leaf margin at those stages to what it shows.

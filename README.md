@@ -33,7 +33,14 @@ release 1.0's. The pending list `signoff/pending` is empty.
 
 Each release is built again by `make signoff` at its commit. HEAD carries the
 work towards release 1.1 (Open items), which changes the flow at both levels:
-`make` at HEAD builds a different layout from 1.0.1's.
+`make` at HEAD builds a different layout from 1.0.1's. The sixth clean `make
+signoff` (record `llsc_release_sixth`, commit c838788, 2026-12-27) built that
+flow in one invocation: SIGNOFF PASS at both levels (28 and 29 checks), the
+partition's `--release` passes, and every own check passes, with 162,311
+placed instances against 182,720. No release was cut from it, since two of
+its targets miss: the top keeps 1,625 hold cells on scan inputs (1,165 asked)
+and its cells take 14.68 mW at virus activity (14.62 mW in release 1.0). HEAD
+changes the top's ECO after that run, which a trial shows at 1,160.
 
 The RTL is frozen at commit d181070. After it, an RTL change needs a reason
 from a report, a review or a failing test; none was needed since.
@@ -153,12 +160,12 @@ Python 3 with pytest, and rumur for `make model`.
 
 | item | state |
 |---|---|
-| flat timing | closed on the fourth and fifth clean runs (+8.5 ps at SS). The top's flow times the partitions through their views, which read 20.8 to 48.6 ps more slack than flat timing at the partition inputs; the ECO's setup repair therefore works with 50 ps more uncertainty at the partitions' clock pins (record `llsc_view_margin`). The views' own error is not fixed on release 1.0.1; record `llsc_view_error` finds it in the derates that the timing model leaves out and, on the scan inputs, in the launch reference. At HEAD the views carry derated checks on slew tables and the ECO's margin is 4 ps at the clock pins plus 21 ps on the scan feeds (record `llsc_view_error`), not yet built through the top |
-| release 1.1, area and power | in progress at HEAD. The partition's chains are stitched again along the clock tree and the top's reordered in place, hold repair takes `HB4xp67` only where an `HB1xp67` is too short, and the margins come from the measured estimate error (record `llsc_hold_margin`). A partition trial from release 1.0's placement passed sign-off timing (setup +12.3 ps, hold +5.7 ps at `scan_in[7]`) with 575 hold cells (78 on scan inputs, 4,279 in release 1.0) and 33,716 placed instances (37,847). The top ran through its clock stage only (2,207 hold cells there against 6,757, 1,161 of them on scan inputs), so HEAD's flow has not been through the top's routing, ECO or sign-off, the flat check, or a clean `make signoff`; `make ir-maps` now reports cell power by group, measured so far on release 1.0's build only (record `ir_virus`). Partition outputs are not fixed in the views: their clock-to-output arcs hold only the longest path, which the top uses for hold too, so hold through them reads up to 27.1 ps optimistic on scan outputs and 18.6 ps on others |
+| flat timing | closed on the fourth and fifth clean runs (+8.5 ps at SS). The top's flow times the partitions through their views, which read 20.8 to 48.6 ps more slack than flat timing at the partition inputs; the ECO's setup repair therefore works with 50 ps more uncertainty at the partitions' clock pins (record `llsc_view_margin`). The views' own error is not fixed on release 1.0.1; record `llsc_view_error` finds it in the derates that the timing model leaves out and, on the scan inputs, in the launch reference. At HEAD the views carry derated checks on slew tables and the ECO's margin is 4 ps at the clock pins plus 21 ps on the scan feeds (record `llsc_view_error`). On the sixth clean run with them, view less flat slack lies within 5 ps at all 244 partition inputs compared in `func` at SS and FF, and flat timing passes at +9.2 ps (record `llsc_release_sixth`); in `shift` the probe compared 52 inputs only |
+| release 1.1, area and power | in progress. Chains along the clock tree, hold repair sized to need, views with derated checks and the ECO margin cut to 4 ps plus 21 ps on the scan feeds were built through both levels on the sixth clean run (record `llsc_release_sixth`, commit c838788): SIGNOFF PASS at both levels, partition `--release` PASS, all own checks PASS; partition 33,710 placed (575 hold cells, 75 on scan inputs), top 27,471 (2,850, 1,625 on scan inputs), setup +12.3 / +13.6 ps, partition input hold +5.7 ps, flat +9.2 ps, skew 84.9 ps; view less flat slack within 5 ps at every partition input in `func` at SS and FF. Two targets miss on that run: top hold cells on scan inputs (1,625, fewer than 1,165 asked) and top cell power at virus activity (14.68 mW against 14.62 mW; the clock group rose 0.14 mW with 79 more clock delay buffers, since the partition's clock insertion came out 8.2 ps later, cause not found). HEAD's ECO repairs shift paths inside a leaf at 9 ps instead of 15 ps; a trial of that stage on the sixth run's routed database left 1,160 on scan inputs with sign-off timing and flat timing passing (record `llsc_hold_margin`, attempt 2). Release 1.1 waits for a clean run with it and for the top's power |
 | clean `make signoff` in one piece | done on the fourth and fifth clean runs, each in one invocation from an empty build folder; the fifth ran without a stop (record `llsc_release_fifth`). `make wells-check` has left `make signoff` since, so `make signoff` at HEAD runs one own check and its fault case fewer |
 | own checks under `make signoff` | run two at a time beside the top's sign-off since commit a37584f; the IR sum comes last and read both reports on the fourth clean run |
 | cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The ECO's setup repair sizes and swaps threshold voltages only, since its buffer removal stopped the global router (GRT-0703) in a trial; a path that needs a new buffer after the route goes back upstream (record `llsc_view_margin`). The ECO's own slack reports keep its 50 ps margin on partition captures, since the SDC read again does not clear a pin's uncertainty; sign-off and the flat check do not have it |
-| partition input hold at sign-off | +0.3 ps at SS on `scan_in[7]` in release 1.0.1 (+5.7 ps in the partition trial at HEAD), an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver |
+| partition input hold at sign-off | +0.3 ps at SS on `scan_in[7]` in release 1.0.1 and +5.7 ps on the sixth clean run at HEAD's flow, an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps in 1.0.1, and flat timing reads the real top driver |
 | clock trim at global route | each trim leaves the partition pins later and the top's roots follow; it converges, but the cause is not found |
 | L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
 | CI time | 9 min 48 s from a clean clone of commit c259533 with an empty HOME on an otherwise idle machine, 10 min 34 s at 8700749 beside a place-and-route run, 11 min 2 s at b0b97f6 on an idle machine, 10 min 59 s at 7b82071 beside the top's release run, and 10 min 8 s at 1731483 on an idle machine, within the 20-minute aim |
