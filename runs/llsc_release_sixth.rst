@@ -10,10 +10,10 @@ checks on slew tables, and the ECO margin cut to what the views leave (records
 top's flow, and the top's after the top's recorded run. Nothing was changed in the run's checkout
 while it ran.
 
-Release 1.1 was not cut from this build, since two targets miss. Its top has 1,625 hold cells on scan inputs, over the
-1,165 that the issue sets, because the ECO's blanket 15 ps hold margin gave 445 cells to shift paths
-inside a leaf (record ``llsc_hold_margin``, attempt 2). Its top cells take 14.68 mW at virus
-activity against release 1.0's 14.62 mW (below). Every other target is met.
+Release 1.1 was not cut from this build, since two targets miss. Its top has 1,625 hold cells on
+scan inputs, over the 1,165 that the issue sets, because the ECO's blanket 15 ps hold margin gave
+445 cells to shift paths inside a leaf (record ``llsc_hold_margin``, attempt 2). Its top cells take
+14.68 mW at virus activity against release 1.0's 14.62 mW (below). Every other target is met.
 
 Stages
 ------
