@@ -199,9 +199,11 @@ clock drivers: 2,027 against release 1.0.1's 1,939, and at the clock stage 2,003
 clock stage's log gives the step: ``clock delays: 634 buffers`` against 555. The top delays its own
 registers to meet the partitions' clock insertion, and the partition's views give a mean insertion
 of 302.5 ps at SS against 294.3 ps, so the top wanted its registers at 560.6 ps instead of 549.2 ps.
-Why the partition's tree came out 8.2 ps later is not found: its clock-tree stage runs before the
-chains are stitched again, so the change lies in the later stages' placement and routing around
-the tree. The partition's cells fell by 0.17 mW a copy (combinational -0.25, sequential +0.07 from the
+Why the partition's tree came out 8.2 ps later is not found. Its clock-tree stage runs before the
+chains are stitched again, and the stage's latency reports of the two builds agree within 1.3 ps
+(latest register 338.2 ps against 336.9 ps), so the change lies in the later stages: the hold
+repair and placement around the tree, and the routing of the clock nets beside three times the
+chain wire. The partition's cells fell by 0.17 mW a copy (combinational -0.25, sequential +0.07 from the
 longer chain wire on the flops' outputs); the target counts the top's own cells apart from them.
 
 The sixth run's ``--record`` figures are in this record and were not written to
