@@ -201,9 +201,25 @@ registers to meet the partitions' clock insertion, and the partition's views giv
 of 302.5 ps at SS against 294.3 ps, so the top wanted its registers at 560.6 ps instead of 549.2 ps.
 Why the partition's tree came out 8.2 ps later is not found. Its clock-tree stage runs before the
 chains are stitched again, and the stage's latency reports of the two builds agree within 1.3 ps
-(latest register 338.2 ps against 336.9 ps), so the change lies in the later stages: the hold
-repair and placement around the tree, and the routing of the clock nets beside three times the
-chain wire. The partition's cells fell by 0.17 mW a copy (combinational -0.25, sequential +0.07 from the
+(latest register 338.2 ps against 336.9 ps), so the change lies in the later stages. A probe session read the mean clock arrival at the
+partition's 4,993 register clock pins at SS, as the views measure it but from the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, parasitics
+     - release 1.0.1
+     - sixth clean run
+   * - global route, estimate
+     - 332.0 ps
+     - 333.9 ps
+   * - final, extracted
+     - 314.0 ps
+     - 325.8 ps
+
+The estimates agree within 2 ps and the routed trees differ by 11.8 ps, so the later insertion comes
+from the detailed route of the clock nets or their extraction, beside three times the chain wire.
+The clock nets' routed length and layers were not compared. The partition's cells fell by 0.17 mW a copy (combinational -0.25, sequential +0.07 from the
 longer chain wire on the flops' outputs); the target counts the top's own cells apart from them.
 
 The sixth run's ``--record`` figures are in this record and were not written to
