@@ -108,13 +108,20 @@ proc eco_route_begin {} {
 }
 
 # Hold endpoints still under the margin after repair_timing (RSZ-0064) each get a delay cell in
-# front of the endpoint pin.
-proc eco_hold_pins {margin_ps cell prefix} {
+# front of the endpoint pin; scan inputs fed from their own leaf, under the leaf margin.
+proc eco_hold_pins {margin_ps leaf_margin_ps cell prefix} {
+  set leaf_pins [dict create]
+  foreach pin [scan_leaf_pins] {
+    dict set leaf_pins [get_full_name $pin] 1
+  }
   set pins {}
   foreach corner {ss ff} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
                     -endpoint_path_count 1 -slack_max $margin_ps] {
       set pin [get_full_name [$path pin]]
+      if {[dict exists $leaf_pins $pin] && [get_property $path slack] >= $leaf_margin_ps} {
+        continue
+      }
       if {$pin ni $pins} {
         lappend pins $pin
       }

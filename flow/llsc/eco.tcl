@@ -177,13 +177,8 @@ switch $::env(ECO_STEP) {
     # hold, with the margin that sign-off's extraction leaves at the partition
     # Shift paths inside a leaf get 9 ps, as in the partition. Global route left them at 12 ps by its
     # estimate, and the blanket 15 ps here gave 443 of them a hold cell (record llsc_hold_margin).
-    set leaf_pins [scan_leaf_pins]
-    set_false_path -hold -to $leaf_pins
-    repair_hold_sized 15
-    eco_hold_pins 13 HB2xp67_ASAP7_75t_R eco_hold
-    unset_path_exceptions -hold -to $leaf_pins
-    repair_hold_sized 9
-    eco_hold_pins 7 HB2xp67_ASAP7_75t_R eco_hold_leaf
+    repair_hold_leaves 15 9
+    eco_hold_pins 13 7 HB2xp67_ASAP7_75t_R eco_hold
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 
