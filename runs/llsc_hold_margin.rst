@@ -301,8 +301,12 @@ database (the same route, views and partition) inserted 2 hold cells in its firs
      - 84.9 / 63.6
      - 88.3 / 63.5
 
-The trial's flat check was read from its ``func`` and ``shift`` sessions at SS and FF as they
-finished; the trial's DRC, LVS and the top's other sign-off checks were not run. 1,160 is under the
+The trial's flat check passed in every mode at SS and FF (``mbist`` as ``func``: setup +9.5 ps, hold
++16.5 / +11.1 ps); the trial's DRC, LVS and the top's other sign-off checks were not run. The trial
+ran the ECO as first written, with the sequence of ``repair_hold_leaves`` spelled out in the ECO;
+at commit 0f7df8e the ECO calls ``repair_hold_leaves 15 9`` and ``eco_hold_pins`` takes the leaf
+margin itself. The ECO stage ran again with that code on the same routed database and wrote a
+final DEF identical to the trial's. 1,160 is under the
 issue's 1,165 by five cells, so the target holds with almost no room; the top's clock and
 global-route stages still repair the shift paths inside a leaf at 12 ps, a figure that was never
 measured at the top. A third attempt would measure the estimate against extraction on those paths
