@@ -337,7 +337,7 @@ on the typical-only SRAM model are estimates.
      - 33,716 partition placed cells, 575 hold cells (78 on scan inputs) against 4,707
    * - `llsc_release_sixth <llsc_release_sixth.rst>`_, sixth clean ``make signoff``, the issue-17 flow
      - both
-     - both levels from an empty build to GDS and views, both sign-offs with ``--record``, the partition's ``--release``, own checks, views against flat timing
+     - both levels from an empty build to GDS and views, both sign-offs with ``--record`` and ``--release``, own checks, views against flat timing
      - +13.6 (top), +12.3 (partition), +9.2 (flat, SS)
      - 0
      - +14.8 (top, FF), +5.7 (partition), +9.8 (flat, FF)

@@ -33,8 +33,8 @@ Stages
      - top ``signoff run --record`` (DRC 5,250 s), and the own checks two at a time beside it
    * - 22:05 to 23:47
      - IR maps at virus activity, then the IR sum over the levels
-   * - from 23:21
-     - top ``signoff run --release``
+   * - 23:27 to 01:36
+     - top ``signoff run --release`` on six threads, beside a trial of the top's ECO
 
 Sign-off
 --------
@@ -54,7 +54,7 @@ Sign-off
      - 33,710 placed cells, 48.8%, cell area 4,806.9 um², DRC 0 beyond stock, LVS 7 of 7, router
        0, clock skew 31.5 ps, port skew 11.8 ps, IR 0.257%, mutants 90% and 90%
    * - ``llsc``
-     - SIGNOFF PASS, 29 checks; with ``--release`` running at the time of this record (started 23:21 on six threads, after the recorded run)
+     - SIGNOFF PASS, 29 checks; with ``--release`` SIGNOFF PASS, 30 (23:27 to 01:36, six threads)
      - +13.6 at SS in ``func`` and ``mbist``
      - +17.2 at SS, +14.8 at FF
      - 27,471 placed cells, 51.0%, cell area 4,500.7 um², LVS 7 of 7 with wells, DRC 0 beyond

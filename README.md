@@ -36,8 +36,8 @@ Each release is built again by `make signoff` at its commit. HEAD carries the
 work towards release 1.1 (Open items), which changes the flow at both levels:
 `make` at HEAD builds a different layout from 1.0.1's. The sixth clean `make
 signoff` (record `llsc_release_sixth`, commit c838788, 2026-12-27) built that
-flow in one invocation: SIGNOFF PASS at both levels (28 and 29 checks), the
-partition's `--release` passes, and every own check passes, with 162,311
+flow in one invocation: SIGNOFF PASS at both levels (28 and 29 checks),
+`--release` passes at both (29 and 30), and every own check passes, with 162,311
 placed instances against 182,720. No release was cut from it, since two of
 its targets miss: the top keeps 1,625 hold cells on scan inputs (1,165 asked)
 and its cells take 14.68 mW at virus activity (14.62 mW in release 1.0). HEAD
@@ -164,7 +164,7 @@ Python 3 with pytest, and rumur for `make model`.
 | item | state |
 |---|---|
 | flat timing | closed on the fourth and fifth clean runs (+8.5 ps at SS). The top's flow times the partitions through their views, which read 20.8 to 48.6 ps more slack than flat timing at the partition inputs; the ECO's setup repair therefore works with 50 ps more uncertainty at the partitions' clock pins (record `llsc_view_margin`). The views' own error is not fixed on release 1.0.1; record `llsc_view_error` finds it in the derates that the timing model leaves out and, on the scan inputs, in the launch reference. At HEAD the views carry derated checks on slew tables and the ECO's margin is 4 ps at the clock pins plus 21 ps on the scan feeds (record `llsc_view_error`). On the sixth clean run with them, view less flat slack lies within 5 ps at all 244 partition inputs compared in `func` at SS and FF, and flat timing passes at +9.2 ps (record `llsc_release_sixth`); in `shift` the probe compared 52 inputs only |
-| release 1.1, area and power | in progress. Chains along the clock tree, hold repair sized to need, views with derated checks and the ECO margin cut to 4 ps plus 21 ps on the scan feeds were built through both levels on the sixth clean run (record `llsc_release_sixth`, commit c838788): SIGNOFF PASS at both levels, partition `--release` PASS, all own checks PASS; partition 33,710 placed (575 hold cells, 75 on scan inputs), top 27,471 (2,850, 1,625 on scan inputs), setup +12.3 / +13.6 ps, partition input hold +5.7 ps, flat +9.2 ps, skew 84.9 ps; view less flat slack within 5 ps at every partition input in `func` at SS and FF. Two targets miss on that run: top hold cells on scan inputs (1,625, fewer than 1,165 asked) and top cell power at virus activity (14.68 mW against 14.62 mW; the clock group rose 0.14 mW with 79 more clock delay buffers, since the partition's clock insertion came out 8.2 ps later, cause not found). HEAD's ECO repairs shift paths inside a leaf at 9 ps instead of 15 ps; a trial of that stage on the sixth run's routed database left 1,160 on scan inputs with sign-off timing and flat timing passing (record `llsc_hold_margin`, attempt 2). Both misses stand in `signoff/pending` with their figures. Release 1.1 waits for a clean run with the ECO change and for the top's power |
+| release 1.1, area and power | in progress. Chains along the clock tree, hold repair sized to need, views with derated checks and the ECO margin cut to 4 ps plus 21 ps on the scan feeds were built through both levels on the sixth clean run (record `llsc_release_sixth`, commit c838788): SIGNOFF PASS at both levels, `--release` PASS at both, all own checks PASS; partition 33,710 placed (575 hold cells, 75 on scan inputs), top 27,471 (2,850, 1,625 on scan inputs), setup +12.3 / +13.6 ps, partition input hold +5.7 ps, flat +9.2 ps, skew 84.9 ps; view less flat slack within 5 ps at every partition input in `func` at SS and FF. Two targets miss on that run: top hold cells on scan inputs (1,625, fewer than 1,165 asked) and top cell power at virus activity (14.68 mW against 14.62 mW; the clock group rose 0.14 mW with 79 more clock delay buffers, since the partition's clock insertion came out 8.2 ps later, cause not found). HEAD's ECO repairs shift paths inside a leaf at 9 ps instead of 15 ps; a trial of that stage on the sixth run's routed database left 1,160 on scan inputs with sign-off timing and flat timing passing (record `llsc_hold_margin`, attempt 2). Both misses stand in `signoff/pending` with their figures. Release 1.1 waits for a clean run with the ECO change and for the top's power |
 | clean `make signoff` in one piece | done on the fourth and fifth clean runs, each in one invocation from an empty build folder; the fifth ran without a stop (record `llsc_release_fifth`). `make wells-check` has left `make signoff` since, so `make signoff` at HEAD runs one own check and its fault case fewer |
 | own checks under `make signoff` | run two at a time beside the top's sign-off since commit a37584f; the IR sum comes last and read both reports on the fourth clean run |
 | cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The ECO's setup repair sizes and swaps threshold voltages only, since its buffer removal stopped the global router (GRT-0703) in a trial; a path that needs a new buffer after the route goes back upstream (record `llsc_view_margin`). The ECO's own slack reports keep its 50 ps margin on partition captures, since the SDC read again does not clear a pin's uncertainty; sign-off and the flat check do not have it |
