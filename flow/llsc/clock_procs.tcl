@@ -94,19 +94,37 @@ proc tree_branches {net} {
 # register pins gets a stronger cell than asked for: a BUFx2 in front of 10 to 20 registers left their
 # clock pins at 100 to 150 ps of slew at TT on the second build. A partition's clock pin (12.7 fF) gets
 # a BUFx12f, since a BUFx4 there gave 63 ps against the 41.6 ps of the partition's view.
+# A group of registers that already has a delay chain of its own gets the next buffer, of the cell asked
+# for, at the chain's head, since only the stage next to the pins needs their drive. Stacked at the pins,
+# the sixth build's chains held 181 BUFx4 that drove one buffer each, at 2.6 uW against 1.6 uW for a
+# BUFx2 (virus activity, TT). Partition pins keep their stacked BUFx12f steps: with BUFx4 steps in front
+# of them, a trial balanced the pins in fewer, larger steps, and the registers' target came 16 ps later.
 set delays 0
 proc delay_pins {pins cell} {
   global delays
+  set block [ord::get_db_block]
+  set first [$block findITerm [lindex $pins 0]]
+  set head ""
+  if {[[[$first getInst] getMaster] getName] ne "llsc_part"} {
+    set head [chain_head $pins]
+  }
+  if {$head ne ""} {
+    set input [[$block findInst $head] findITerm A]
+    lassign [$input getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -net [[$input getNet] getName] -load_pins [list $head/A] \
+      -location [list [um $x] [um $y]] -buffer_name clkdelay_$delays -net_name clknet_delay_$delays
+    incr delays
+    return
+  }
   set xs {}
   set ys {}
   foreach pin $pins {
-    lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] found x y
+    lassign [[$block findITerm $pin] getAvgXY] found x y
     lappend xs $x
     lappend ys $y
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set first [[ord::get_db_block] findITerm [lindex $pins 0]]
   if {[[[$first getInst] getMaster] getName] eq "llsc_part"} {
     set cell BUFx12f_ASAP7_75t_L
   } elseif {[llength $pins] > 12} {
@@ -114,10 +132,42 @@ proc delay_pins {pins cell} {
   } elseif {[llength $pins] > 4 && $cell eq "BUFx2_ASAP7_75t_L"} {
     set cell BUFx4_ASAP7_75t_L
   }
-  set net [[[ord::get_db_block] findITerm [lindex $pins 0]] getNet]
+  set net [$first getNet]
   insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
     -location [list [um $x] [um $y]] -buffer_name clkdelay_$delays -net_name clknet_delay_$delays
   incr delays
+}
+
+# The first buffer of the delay chain that drives exactly these pins, or nothing. The chain runs back
+# through delay buffers that drive one input each.
+proc chain_head {pins} {
+  set block [ord::get_db_block]
+  set net [[$block findITerm [lindex $pins 0]] getNet]
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [pin_name $iterm]
+    }
+  }
+  if {$driver eq "" || ![string match clkdelay_* [$driver getName]] || [lsort $loads] ne [lsort $pins]} {
+    return ""
+  }
+  while 1 {
+    set net [[$driver findITerm A] getNet]
+    set before ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set before [$iterm getInst]
+      }
+    }
+    if {$before eq "" || ![string match clkdelay_* [$before getName]] || [$net getITermCount] != 2} {
+      return [$driver getName]
+    }
+    set driver $before
+  }
 }
 
 # Far leaves
