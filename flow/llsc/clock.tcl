@@ -57,29 +57,25 @@ repair_clock_slew 45.0 33.0
 # 420 to 540 ps at SS, with the latest in the strip, 350 um from the clock pin. Each branch that arrives
 # before the 90th percentile of the branches gets delay buffers (about 18 ps each) in front of it until it
 # is within 9 ps of that. The few later branches are left as they are rather than delay the whole tree.
+# Where every branch below a tree buffer is early, the round's buffer goes in front of that tree buffer
+# and serves them all: on the sixth build's placement the stage then placed 197 delay buffers instead
+# of 701 (record llsc_clock_power).
 set port_nets {}
 set goals {}
 foreach clock {clk ctl_clk} {
   dict set port_nets $clock [[$block findBTerm $clock] getNet]
 }
 foreach clock {clk ctl_clk} {
-  set branches [tree_branches [dict get $port_nets $clock]]
-  set means [lsort -real [lmap branch $branches {mean_arrival [lindex $branch 1]}]]
+  set net [dict get $port_nets $clock]
+  set means [lsort -real [lmap branch [tree_branches $net] {mean_arrival [lindex $branch 1]}]]
   set goal [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
   dict set goals $clock $goal
   for {set round 0} {$round < 20} {incr round} {
-    set early 0
-    set means {}
-    foreach branch $branches {
-      set mean [mean_arrival [lindex $branch 1]]
-      lappend means $mean
-      if {$mean < $goal - 9.0} {
-        delay_pins [lindex $branch 0] BUFx2_ASAP7_75t_L
-        incr early
-      }
-    }
-    puts [format "%s branch balance round %d: %d of %d branches early against %.1f, spread %.1f to %.1f" $clock \
-      $round $early [llength $branches] $goal [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+    set means [lmap branch [tree_branches $net] {mean_arrival [lindex $branch 1]}]
+    set early [llength [lmap mean $means {if {$mean >= $goal - 9.0} continue; set mean}]]
+    set added [if {$early > 0} {delay_early $net [expr {$goal - 9.0}]} {list 0}]
+    puts [format "%s branch balance round %d: %d of %d branches early against %.1f, spread %.1f to %.1f, %d delay buffers" \
+      $clock $round $early [llength $means] $goal [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $added]
     if {$early == 0} break
     estimate_parasitics -placement
   }
@@ -205,13 +201,15 @@ puts [format "clock target: partition pins at %.1f ps, insertion %.1f ps, regist
   $part_pin $insertion $target]
 
 # Both register trees are delayed at their root to that target, ctl_clk too, because its registers
-# exchange data with clk's at the ordinary uncertainty.
+# exchange data with clk's at the ordinary uncertainty. A root step is about 25 ps, so a tree stops
+# within half a step of the target, as the clock trim rounds: stopping at 6 ps short put a trial's clk
+# registers 16 ps past it.
 foreach clock {clk ctl_clk} {
   set sinks [tree_sinks [dict get $port_nets $clock]]
   set sinks [lsearch -all -inline -not -glob $sinks u_part*]
   for {set round 0} {$round < 40} {incr round} {
     set mean [mean_arrival $sinks]
-    if {$mean > $target - 6.0} break
+    if {$mean > $target - 12.5} break
     delay_pins [list [dict get $roots $clock]] BUFx4_ASAP7_75t_L
     estimate_parasitics -placement
   }

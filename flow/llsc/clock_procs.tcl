@@ -90,6 +90,43 @@ proc tree_branches {net} {
   return $branches
 }
 
+# One round of branch delays below a net: a delay in front of each tree buffer whose branches all arrive
+# before the given time, else in front of each early branch below it. Returns the buffers added.
+proc delay_early {net before} {
+  set added 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set means [lmap branch [tree_branches $output] {mean_arrival [lindex $branch 1]}]
+      if {[llength $means] == 0} continue
+      if {[tcl::mathfunc::max {*}$means] < $before} {
+        delay_pins [list [pin_name $iterm]] BUFx2_ASAP7_75t_L
+        incr added
+      } else {
+        incr added [delay_early $output $before]
+      }
+    } elseif {[is_gate $inst]} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+      if {[llength $sinks] > 0 && [mean_arrival $sinks] < $before} {
+        delay_pins [list [pin_name $iterm]] BUFx2_ASAP7_75t_L
+        incr added
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend registers [pin_name $iterm]
+    }
+  }
+  if {[llength $registers] > 0 && [mean_arrival $registers] < $before} {
+    delay_pins $registers BUFx2_ASAP7_75t_L
+    incr added
+  }
+  return $added
+}
+
 # One buffer in front of a group of pins on one net, placed at their centre. A group of more than a few
 # register pins gets a stronger cell than asked for: a BUFx2 in front of 10 to 20 registers left their
 # clock pins at 100 to 150 ps of slew at TT on the second build. A partition's clock pin (12.7 fF) gets
