@@ -65,6 +65,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "partition input buffers: $pin_buffers at [format %.1f [expr {0.7 * $input_limit}]] ps and over"
+# Repair leaves them alone until the stage is written: on the seventh build the setup repair took
+# the one before u_part3/scan_in[5] out, and the BUFx12f that drove the pin from 22 um away gave it
+# 26.9 ps at SS against the view's 24.1 ps at sign-off.
+set_dont_touch [get_cells pinbuf_*]
 detailed_placement
 global_route -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
@@ -101,6 +105,7 @@ repair_hold_leaves 25 12 -max_buffer_percent 35
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_hold.rpt -verbose
+unset_dont_touch [get_cells pinbuf_*]
 write_stage groute
 
 # reports
