@@ -353,3 +353,21 @@ on the typical-only SRAM model are estimates.
      - 0 after the ECO's route
      - not run
      - 27,012 top placed cells, 2,385 hold cells (1,160 on scan inputs)
+   * - `llsc_clock_power <llsc_clock_power.rst>`_, top clock delay buffers at virus activity; trials of the clock stage
+     - top
+     - power by instance group on both final databases; the top's clock stage from the sixth run's placement with the chains grown at the head, with shared branch delays, and two variants stopped early
+     - +5.3 (top clock stage, shared delays)
+     - 0
+     - +12.2 (top clock stage, shared delays)
+     - not run
+     - not run
+     - 26,061 top placed cells at the clock stage, 197 delay buffers against 701, hold cells 2,074 (1,040 on scan inputs)
+   * - `llsc_release_seventh <llsc_release_seventh.rst>`_, seventh clean ``make signoff``, the ECO's leaf split and the chains grown at the head
+     - both
+     - both levels from an empty build to GDS and views, both sign-offs with ``--record``, the partition's ``--release``, own checks
+     - the top's sign-off ran on at the time of the record; its ``electrical`` check failed at one partition input
+     - 0
+     - +5.7 (partition)
+     - 0
+     - partition 0 beyond stock, LVS 7 of 7, 0 router markers; top not read at the time of the record
+     - 27,142 top and 33,710 partition placed cells, 161,976 in all; hold cells 2,454 top (1,180 on scan inputs)

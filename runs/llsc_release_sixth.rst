@@ -219,7 +219,10 @@ partition's 4,993 register clock pins at SS, as the views measure it but from th
 
 The estimates agree within 2 ps and the routed trees differ by 11.8 ps, so the later insertion comes
 from the detailed route of the clock nets or their extraction, beside three times the chain wire.
-The clock nets' routed length and layers were not compared. The partition's cells fell by 0.17 mW a copy (combinational -0.25, sequential +0.07 from the
+The clock nets' routed length and layers were not compared. Record ``llsc_clock_power`` compares
+them (the same length and layers, 9.3% more coupling), and finds the 79 delay buffers in the clock
+stage's branch balancing, not in the later target: the roots took the same number of delays on both
+builds. The partition's cells fell by 0.17 mW a copy (combinational -0.25, sequential +0.07 from the
 longer chain wire on the flops' outputs); the target counts the top's own cells apart from them.
 
 The sixth run's ``--record`` figures are in this record and were not written to
