@@ -54,7 +54,11 @@ Sign-off
 **The slew at ``u_part3/scan_in[5]``.** Global route puts a BUFx4 in front of every partition input
 whose slew runs over 70% of its view's limit. Its setup repair then took the one at this pin out,
 and a BUFx12f 22 um away drove the pin; the stage's own electrical report read it at 17.43 ps
-against 17.33 ps at FF, and the ECO found no stronger cell. The sixth run kept its pin buffer there.
+against 17.33 ps at FF. A probe session on the ECO's starting point (the swapped database and the
+routed SPEF) read two partition inputs over their limit at FF, ``u_part3/scan_in[4]`` at 51.4 ps and
+``scan_in[5]`` at 22.8 ps, and 28.4 ps at ``scan_in[5]`` as the worst of both corners; the ECO mended
+the first and left the second at 21.6 ps, and its logs name neither pin, so why its sizing and
+partition-input steps passed over it was not found. The sixth run kept its pin buffer there.
 Since commit 5b556d1 global route keeps its partition input buffers from repair until the stage is
 written; not yet in a clean run.
 
