@@ -98,6 +98,11 @@ Clock power, read by the probe of record ``llsc_clock_power`` at global route wi
 parasitics: delay buffers 2,071 uW (722 cells) and tree 2,869 uW, against 2,141 uW (656) and 2,842
 uW on the sixth run, 43 uW less in all.
 
+The flat check (``make hier-timing``) fails in every mode at SS and FF on the same pin (27.0 ps at
+SS, 21.7 ps at FF against the first cells' slew in the partition alone); its timing passes: setup
++16.4 ps at SS in ``func`` and ``mbist``, hold +22.1 ps at SS and +9.8 ps at FF. Skew across the levels
+(``make hier-skew``) passes at 83.0 ps at SS and 67.3 ps at FF.
+
 Own checks that had passed at the time of this record: scan shift through all 40 chains (26,418
 flops), memory BIST on both final netlists (40,967 and 40,984 cycles), SLVT share (19.3% of
 161,976), views read back (14 of 14), and the fault cases of these and of the IR maps.
