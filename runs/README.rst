@@ -365,9 +365,9 @@ on the typical-only SRAM model are estimates.
    * - `llsc_release_seventh <llsc_release_seventh.rst>`_, seventh clean ``make signoff``, the ECO's leaf split and the chains grown at the head
      - both
      - both levels from an empty build to GDS and views, both sign-offs with ``--record``, the partition's ``--release``, own checks
-     - +16.4 (flat, SS); the top's sign-off ran on at the time of the record, and its ``electrical`` check and the flat check's slew item failed at one partition input
+     - +29.9 (top), +16.4 (flat, SS); top SIGNOFF FAIL on ``electrical`` and the flat check's slew item at one partition input
      - 0
      - +5.7 (partition), +9.8 (flat, FF)
      - 0
-     - partition 0 beyond stock, LVS 7 of 7, 0 router markers; top not read at the time of the record
+     - 0 beyond stock at both levels, LVS passes at both, 0 router markers
      - 27,142 top and 33,710 partition placed cells, 161,976 in all; hold cells 2,454 top (1,180 on scan inputs)

@@ -26,8 +26,8 @@ Stages
      - top, synthesis to GDS and views (clock stage 16 minutes, global route 83, detailed route
        26, ECO 45); partition ``signoff run --record`` beside it (03:07 to 03:28) and
        ``--release`` (03:28 to 04:03)
-   * - from 06:12
-     - top ``signoff run --record``, and the own checks two at a time beside it
+   * - 06:12 to about 07:50
+     - top ``signoff run --record`` (DRC 5,589 s), and the own checks two at a time beside it
 
 The top's global route took 83 minutes against 47 on the sixth run, beside a trial of the same stage
 on four threads and a CI run.
@@ -46,10 +46,10 @@ Sign-off
      - the sixth run's layout: setup +12.3 ps, hold +5.7 ps at SS (``scan_in[7]``), cell area
        4,806.9 um², 33,710 placed
    * - ``llsc``
-     - ``electrical`` FAIL, 10 of 19 items; ``slack`` PASS, 54 of 54; the run was going on at
-       the time of this record
+     - SIGNOFF FAIL, 28 checks passed, ``electrical`` failed (10 of 19 items)
      - ``u_part3/scan_in[5]`` at 26.93 ps against the view's 24.09 ps at SS, 21.75 against 19.70
-       at TT, 21.62 against 17.33 at FF, in every mode
+       at TT, 21.62 against 17.33 at FF, in every mode; setup +29.9 ps, hold +11.7 ps, cell area
+       4,477.9 um², wire 322,930 um, DRC 0 beyond stock, LVS, routing, IR, clocks pass
 
 **The slew at ``u_part3/scan_in[5]``.** Global route puts a BUFx4 in front of every partition input
 whose slew runs over 70% of its view's limit. Its setup repair then took the one at this pin out,

@@ -47,8 +47,9 @@ misses stand in `signoff/pending`. The seventh clean `make signoff` (record
 `llsc_release_seventh`, commit ebbdefe, 2026-12-28) built the ECO change and
 the top's delay chains grown at their head: the partition's layout is the
 sixth run's (SIGNOFF PASS, `--release` PASS), and the top keeps 1,180 hold
-cells on scan inputs and fails sign-off's `electrical` check at one partition
-input, whose pin buffer global route's repair had removed. HEAD fixes that
+cells on scan inputs and is SIGNOFF FAIL on sign-off's `electrical` check at one
+partition input (28 checks pass), whose pin buffer global route's repair had
+removed. HEAD fixes that
 (5b556d1) and shares the top's branch delays in the clock tree (78bc25a), 197
 delay buffers at the clock stage instead of 701 in a trial (record
 `llsc_clock_power`); neither has been in a clean run.
