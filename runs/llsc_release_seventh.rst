@@ -88,6 +88,14 @@ Targets
      - 17.2%
      - 19.2%
      - 19.3%
+   * - top cells at virus activity, TT (lower than release 1.0)
+     - 14.62 mW
+     - 14.68 mW
+     - 14.61 mW (sequential 4.09, combinational 5.38, clock 5.08, leakage 0.05)
+   * - partition cells at virus activity, ``u_part1``
+     - 20.37 mW
+     - 20.20 mW
+     - 20.20 mW
 
 The top's hold cells on scan inputs came from its clock stage (1,112) and global route (1,180); the
 ECO added none there. The clock stage's ``clk`` root took a second 25 ps step and left its registers
@@ -96,7 +104,9 @@ the sixth run's (2,196 and 2,427 against 2,068 and 2,382).
 
 Clock power, read by the probe of record ``llsc_clock_power`` at global route with placement
 parasitics: delay buffers 2,071 uW (722 cells) and tree 2,869 uW, against 2,141 uW (656) and 2,842
-uW on the sixth run, 43 uW less in all.
+uW on the sixth run, 43 uW less in all. ``make ir-maps`` then read the top's cells at 14.61 mW, under
+release 1.0's 14.62 mW by 0.01 mW, with the clock group at 5.08 mW against 5.14 mW; both levels'
+IR maps pass.
 
 The flat check (``make hier-timing``) fails in every mode at SS and FF on the same pin (27.0 ps at
 SS, 21.7 ps at FF against the first cells' slew in the partition alone); its timing passes: setup
