@@ -38,23 +38,39 @@ proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
-# Register clock pins below a net, through buffers and gates
-proc tree_sinks {net} {
-  set sinks {}
+# Loads of a clock net, in the net's order: {buffer pin net} for a tree buffer and the net it drives,
+# {gate pin registers} for a clock gate's clock pin and the register pins below it, {register pin} for
+# a register.
+proc net_loads {net} {
+  set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[is_tree_buffer $inst]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend sinks {*}[tree_sinks $output]
+        lappend loads [list buffer [pin_name $iterm] $output]
       }
     } elseif {[is_gate $inst]} {
       if {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+        lappend loads [list gate [pin_name $iterm] [tree_sinks [[$inst findITerm GCLK] getNet]]]
       }
     } elseif {![[$inst getMaster] isBlock]} {
-      lappend sinks [pin_name $iterm]
+      lappend loads [list register [pin_name $iterm]]
+    }
+  }
+  return $loads
+}
+
+# Register clock pins below a net, through buffers and gates
+proc tree_sinks {net} {
+  set sinks {}
+  foreach load [net_loads $net] {
+    lassign $load kind pin below
+    switch $kind {
+      buffer { lappend sinks {*}[tree_sinks $below] }
+      gate { lappend sinks {*}$below }
+      register { lappend sinks $pin }
     }
   }
   return $sinks
@@ -65,23 +81,16 @@ proc tree_sinks {net} {
 proc tree_branches {net} {
   set branches {}
   set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend branches {*}[tree_branches $output]
-      }
-    } elseif {[is_gate $inst]} {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
-        if {[llength $sinks] > 0} {
-          lappend branches [list [list [pin_name $iterm]] $sinks]
+  foreach load [net_loads $net] {
+    lassign $load kind pin below
+    switch $kind {
+      buffer { lappend branches {*}[tree_branches $below] }
+      gate {
+        if {[llength $below] > 0} {
+          lappend branches [list [list $pin] $below]
         }
       }
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend registers [pin_name $iterm]
+      register { lappend registers $pin }
     }
   }
   if {[llength $registers] > 0} {
@@ -95,29 +104,26 @@ proc tree_branches {net} {
 proc delay_early {net before} {
   set added 0
   set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
-      set means [lmap branch [tree_branches $output] {mean_arrival [lindex $branch 1]}]
-      if {[llength $means] == 0} continue
-      if {[tcl::mathfunc::max {*}$means] < $before} {
-        delay_pins [list [pin_name $iterm]] BUFx2_ASAP7_75t_L
-        incr added
-      } else {
-        incr added [delay_early $output $before]
+  foreach load [net_loads $net] {
+    lassign $load kind pin below
+    switch $kind {
+      buffer {
+        set means [lmap branch [tree_branches $below] {mean_arrival [lindex $branch 1]}]
+        if {[llength $means] == 0} continue
+        if {[tcl::mathfunc::max {*}$means] < $before} {
+          delay_pins [list $pin] BUFx2_ASAP7_75t_L
+          incr added
+        } else {
+          incr added [delay_early $below $before]
+        }
       }
-    } elseif {[is_gate $inst]} {
-      if {[[$iterm getMTerm] getName] ne "CLK"} continue
-      set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
-      if {[llength $sinks] > 0 && [mean_arrival $sinks] < $before} {
-        delay_pins [list [pin_name $iterm]] BUFx2_ASAP7_75t_L
-        incr added
+      gate {
+        if {[llength $below] > 0 && [mean_arrival $below] < $before} {
+          delay_pins [list $pin] BUFx2_ASAP7_75t_L
+          incr added
+        }
       }
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend registers [pin_name $iterm]
+      register { lappend registers $pin }
     }
   }
   if {[llength $registers] > 0 && [mean_arrival $registers] < $before} {
