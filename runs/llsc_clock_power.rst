@@ -166,3 +166,10 @@ Not kept:
   at the head: four fewer hold cells on scan inputs at the clock stage and seven fewer at global
   route (1,173 against the seventh clean run's 1,180). The scan inputs that take hold cells at these
   stages are those between leaves, which keep 25 ps. Stopped at detailed route.
+
+The shared delays then ran on through global route from the same trial (four threads, 05:22 to
+07:41, beside the seventh clean run). Read by the same probe at that stage: 206 delay buffers at
+529 uW and the tree at 3,282 uW, against the seventh clean run's 722 at 2,071 uW and 2,869 uW, so
+1.13 mW less; 2,300 hold cells, 1,087 on scan inputs, against 2,427 and 1,180. The trial stopped at
+detailed route, whose marker report had no folder in the trial's build, so its final figures and
+its cell power at virus activity were not read.

@@ -28,6 +28,9 @@ Stages
        ``--release`` (03:28 to 04:03)
    * - 06:12 to about 07:50
      - top ``signoff run --record`` (DRC 5,589 s), and the own checks two at a time beside it
+   * - to 08:20
+     - IR maps at virus activity, then the IR sum over the levels; ``make`` ended with exit status
+       2, for the top's sign-off and the flat check
 
 The top's global route took 83 minutes against 47 on the sixth run, beside a trial of the same stage
 on four threads and a CI run.
@@ -113,6 +116,7 @@ SS, 21.7 ps at FF against the first cells' slew in the partition alone); its tim
 +16.4 ps at SS in ``func`` and ``mbist``, hold +22.1 ps at SS and +9.8 ps at FF. Skew across the levels
 (``make hier-skew``) passes at 83.0 ps at SS and 67.3 ps at FF.
 
-Own checks that had passed at the time of this record: scan shift through all 40 chains (26,418
-flops), memory BIST on both final netlists (40,967 and 40,984 cycles), SLVT share (19.3% of
-161,976), views read back (14 of 14), and the fault cases of these and of the IR maps.
+The other own checks pass: scan shift through all 40 chains (26,418 flops), memory BIST on both final
+netlists (40,967 and 40,984 cycles), SLVT share (19.3% of 161,976), views read back (14 of 14), IR
+maps at both levels, the IR sum over the levels (1.48% VDD, 1.29% VSS against 2.4%), and every
+fault case.

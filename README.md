@@ -174,7 +174,7 @@ Python 3 with pytest, and rumur for `make model`.
 | item | state |
 |---|---|
 | flat timing | closed on the fourth and fifth clean runs (+8.5 ps at SS). The top's flow times the partitions through their views, which read 20.8 to 48.6 ps more slack than flat timing at the partition inputs; the ECO's setup repair therefore works with 50 ps more uncertainty at the partitions' clock pins (record `llsc_view_margin`). The views' own error is not fixed on release 1.0.1; record `llsc_view_error` finds it in the derates that the timing model leaves out and, on the scan inputs, in the launch reference. At HEAD the views carry derated checks on slew tables and the ECO's margin is 4 ps at the clock pins plus 21 ps on the scan feeds (record `llsc_view_error`). On the sixth clean run with them, view less flat slack lies within 5 ps at all 244 partition inputs compared in `func` at SS and FF, and flat timing passes at +9.2 ps (record `llsc_release_sixth`); in `shift` the probe compared 52 inputs only |
-| release 1.1, area and power | in progress. Chains along the clock tree, hold repair sized to need, views with derated checks and the ECO margin cut to 4 ps plus 21 ps on the scan feeds were built through both levels on the sixth clean run (record `llsc_release_sixth`, commit c838788): SIGNOFF PASS at both levels, `--release` PASS at both, all own checks PASS; partition 33,710 placed (575 hold cells, 75 on scan inputs), top 27,471 (2,850, 1,625 on scan inputs), setup +12.3 / +13.6 ps, partition input hold +5.7 ps, flat +9.2 ps, skew 84.9 ps; view less flat slack within 5 ps at every partition input in `func` at SS and FF. Two targets miss on that run: top hold cells on scan inputs (1,625, fewer than 1,165 asked) and top cell power at virus activity (14.68 mW against 14.62 mW). The power lies in the top's clock delay buffers, 2.13 mW against 2.02 mW; they come from the clock stage's branch balancing, which put a chain in front of every early branch (record `llsc_clock_power`; the earlier reading, the partition's later insertion, moved the target but not the count). The seventh clean run (record `llsc_release_seventh`, commit ebbdefe) built the ECO's leaf split (attempt 2 on the hold cells, 1,160 in a trial on the sixth run's route) and the delay chains grown at their head (attempt 2 on power): 1,180 hold cells on scan inputs, since its clock stage left the `clk` registers 16.3 ps past their target, top cells at 14.61 mW at virus activity (0.01 mW under release 1.0), and a sign-off `electrical` FAIL at `u_part3/scan_in[5]` (26.9 ps against 24.1 ps at SS), whose pin buffer global route's setup repair had removed. HEAD (attempt 3) keeps the pin buffers from repair (5b556d1), stops the roots within half a step of the target, and puts each round's branch delay in front of the highest tree buffer whose branches are all early (78bc25a): in a trial of the clock stage on the sixth run's placement, 197 delay buffers instead of 701, 1.05 mW less clock power at the stage, 1,040 hold cells on scan inputs instead of 1,112. The leaf margin of 9 ps at the clock and global-route stages saved seven hold cells in a trial and was not kept. Both misses stand in `signoff/pending` with their figures. Release 1.1 waits for a clean run at HEAD |
+| release 1.1, area and power | in progress. Chains along the clock tree, hold repair sized to need, views with derated checks and the ECO margin cut to 4 ps plus 21 ps on the scan feeds were built through both levels on the sixth clean run (record `llsc_release_sixth`, commit c838788): SIGNOFF PASS at both levels, `--release` PASS at both, all own checks PASS; partition 33,710 placed (575 hold cells, 75 on scan inputs), top 27,471 (2,850, 1,625 on scan inputs), setup +12.3 / +13.6 ps, partition input hold +5.7 ps, flat +9.2 ps, skew 84.9 ps; view less flat slack within 5 ps at every partition input in `func` at SS and FF. Two targets miss on that run: top hold cells on scan inputs (1,625, fewer than 1,165 asked) and top cell power at virus activity (14.68 mW against 14.62 mW). The power lies in the top's clock delay buffers, 2.13 mW against 2.02 mW; they come from the clock stage's branch balancing, which put a chain in front of every early branch (record `llsc_clock_power`; the earlier reading, the partition's later insertion, moved the target but not the count). The seventh clean run (record `llsc_release_seventh`, commit ebbdefe) built the ECO's leaf split (attempt 2 on the hold cells, 1,160 in a trial on the sixth run's route) and the delay chains grown at their head (attempt 2 on power): 1,180 hold cells on scan inputs, since its clock stage left the `clk` registers 16.3 ps past their target, top cells at 14.61 mW at virus activity (0.01 mW under release 1.0), and a sign-off `electrical` FAIL at `u_part3/scan_in[5]` (26.9 ps against 24.1 ps at SS), whose pin buffer global route's setup repair had removed. HEAD (attempt 3) keeps the pin buffers from repair (5b556d1), stops the roots within half a step of the target, and puts each round's branch delay in front of the highest tree buffer whose branches are all early (78bc25a): in a trial on the sixth run's placement, 197 delay buffers instead of 701 and 1.05 mW less clock power at the clock stage, and 1.13 mW less and 1,087 hold cells on scan inputs against the seventh run's 1,180 at global route; the trial stopped at detailed route, so its final figures were not read. The leaf margin of 9 ps at the clock and global-route stages saved seven hold cells in a trial and was not kept. Both misses stand in `signoff/pending` with their figures. Release 1.1 waits for a clean run at HEAD |
 | partition input slew at the top | the seventh clean run fails sign-off's `electrical` check and the flat check's slew item at `u_part3/scan_in[5]`; fixed at HEAD (5b556d1) by keeping global route's partition input buffers from its repair, not yet in a clean run. The ECO's partition-input step did not catch the pin (record `llsc_release_seventh`), and why was not found |
 | clean `make signoff` in one piece | done on the fourth and fifth clean runs, each in one invocation from an empty build folder; the fifth ran without a stop (record `llsc_release_fifth`). `make wells-check` has left `make signoff` since, so `make signoff` at HEAD runs one own check and its fault case fewer |
 | own checks under `make signoff` | run two at a time beside the top's sign-off since commit a37584f; the IR sum comes last and read both reports on the fourth clean run |
