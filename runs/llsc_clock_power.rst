@@ -173,3 +173,7 @@ The shared delays then ran on through global route from the same trial (four thr
 1.13 mW less; 2,300 hold cells, 1,087 on scan inputs, against 2,427 and 1,180. The trial stopped at
 detailed route, whose marker report had no folder in the trial's build, so its final figures and
 its cell power at virus activity were not read.
+
+At commit 0bdda01 the clock procedures classify a net's loads in one place (``net_loads``). The
+clock stage ran again with that code from the same placement and wrote a database byte-identical to
+the shared-delay trial's.
