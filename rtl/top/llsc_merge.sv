@@ -1,7 +1,7 @@
 // Event merge in tick order.
 // The merge works on the oldest tag (head). Each cycle it sends one event of that tick from any partition whose
 // landing head carries the head tag, and a partition's part of the tick ends when its sent count reaches the count in
-// its done record. Ahead of the head, the done records are taken one tick per cycle into a short run queue: a tick
+// its done record. Ahead of the head, the done records are taken one tick per cycle into a run queue: a tick
 // whose records all show zero events is folded into the run of the tick before it, so a retiring tick releases its
 // whole run and the merge goes straight to the next tick with events.
 module llsc_merge (
@@ -36,7 +36,11 @@ module llsc_merge (
   localparam int PARTS = llsc_pkg::PARTS;
   localparam int TAG_W = llsc_pkg::TAG_W;
   localparam int COUNT_W = llsc_pkg::COUNT_W;
-  localparam int RUNS = 8;
+
+  // Intake takes at most one tick per cycle, as fast as ticks arrive, so a push that waits for room is never made
+  // up and the lag grows until the tag pool is full. Under the full-rate rule the runs ahead of a push hold at most
+  // 17 events to send, at least one in each, so 18 runs never hold up intake.
+  localparam int RUNS = 18;
   localparam int FILL_W = $clog2(RUNS + 1);
 
   // A run is one tick with its done counts and the number of zero-event ticks that follow it. The first run after
