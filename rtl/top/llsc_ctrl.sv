@@ -76,6 +76,7 @@ module llsc_ctrl (
   logic [31:0] request_wdata;
   logic        ack;
   logic [31:0] ack_rdata;
+  logic        taken;
   logic        table_busy;
 
   logic        run_set;
@@ -122,7 +123,7 @@ module llsc_ctrl (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       reset_pending_q <= 1'b1;
-    end else if (reset_ack) begin
+    end else if (reset_ack && !ctl_rst) begin
       reset_pending_q <= 1'b0;
     end
   end
@@ -185,6 +186,7 @@ module llsc_ctrl (
     .request_wdata     (request_wdata),
     .ack               (ack),
     .ack_rdata         (ack_rdata),
+    .taken             (taken),
     .run_set           (run_set),
     .run_clear         (run_clear),
     .run               (run_q),
@@ -215,6 +217,7 @@ module llsc_ctrl (
     .request_wdata     (request_wdata),
     .ack               (ack),
     .ack_rdata         (ack_rdata),
+    .taken             (taken),
     .busy              (table_busy),
     .idx_req           (idx_req),
     .idx_we            (idx_we),

@@ -1,8 +1,9 @@
 // AXI4-Lite slave and control registers, on the control clock.
-// One access runs at a time, a complete write ahead of a waiting read. Register
-// accesses are answered from this block, table accesses and BIST starts are
-// passed to the core's table engine over a four-phase request and acknowledge,
-// which keeps working when either side is reset alone.
+// One access runs at a time, and the channels take a request only while the
+// slave is idle, with a complete write going ahead of a read taken with it.
+// Register accesses are answered from this block, table accesses and BIST
+// starts are passed to the core's table engine over a four-phase request and
+// acknowledge, which keeps working when either side is reset alone.
 
 module llsc_ctrl_axil (
   input  logic        ctl_clk,
@@ -38,6 +39,7 @@ module llsc_ctrl_axil (
   output logic [31:0] request_wdata,
   input  logic        ack,
   input  logic [31:0] ack_rdata,
+  input  logic        taken,
 
   // run control
   output logic        run_set,
@@ -101,9 +103,15 @@ module llsc_ctrl_axil (
   logic        aborted_q;
 
   // channel capture
-  assign axil_awready = !ctl_rst && !aw_held_q;
-  assign axil_wready = !ctl_rst && !w_held_q;
-  assign axil_arready = !ctl_rst && !ar_held_q;
+  // Requests are taken only while no access runs or is about to start, so a
+  // write taken here starts at the next edge, before the control reset
+  // clears the sequence.
+  logic accepting;
+
+  assign accepting = !ctl_rst && state_q == IDLE && !ar_held_q && !(aw_held_q && w_held_q);
+  assign axil_awready = accepting && !aw_held_q;
+  assign axil_wready = accepting && !w_held_q;
+  assign axil_arready = accepting;
 
   logic aw_load;
   logic w_load;
@@ -222,7 +230,7 @@ module llsc_ctrl_axil (
           OFFSET_BIST_CTRL: begin
             slave_error = write_one && !core_ready;
             bist_start = write_one && core_ready;
-            bist_ctrl_write = !slave_error;
+            bist_ctrl_write = !write_one;
           end
           default: begin
           end
@@ -267,9 +275,30 @@ module llsc_ctrl_axil (
   assign acc_rdata = acc_field_signed ? {{8{ack_rdata[23]}}, ack_rdata[23:0]} : {16'b0, ack_rdata[15:0]};
   assign table_rdata = request_kind_q == KIND_ACC ? acc_rdata : ack_rdata;
 
+  // sequence reset
+  // The access sequence is cleared one control cycle after the readies fall, so a write taken at the
+  // last edge before the reset reached them still starts, and the core carries it out.
+  logic ctl_rst_q;
+  logic sequence_rst;
+
+  always_ff @(posedge ctl_clk) begin
+    ctl_rst_q <= ctl_rst;
+  end
+
+  assign sequence_rst = ctl_rst && ctl_rst_q;
+
+  // BIST start under way in the core
+  logic bist_request;
+  logic bist_taken;
+  logic bist_accepted;
+
+  assign bist_request = state_q == WAIT && request_kind_q == KIND_BIST;
+  assign bist_taken = bist_request && taken;
+  assign bist_accepted = bist_request && (ack || core_reset && taken);
+
   // access sequence
   always_ff @(posedge ctl_clk) begin
-    if (ctl_rst) begin
+    if (sequence_rst) begin
       state_q <= IDLE;
       aw_held_q <= 1'b0;
       w_held_q <= 1'b0;
@@ -350,14 +379,16 @@ module llsc_ctrl_axil (
 
   // response
   always_ff @(posedge ctl_clk) begin
-    if (ctl_rst) begin
+    if (sequence_rst) begin
       resp_q <= RESP_OKAY;
       rdata_q <= '0;
     end else if (start_access) begin
       resp_q <= decode_error ? RESP_DECERR : slave_error ? RESP_SLVERR : RESP_OKAY;
       rdata_q <= (decode_error || slave_error || table_hit || start_write) ? '0 : register_rdata;
     end else if (state_q == WAIT) begin
-      if (core_reset) begin
+      // A BIST start that the core has taken stays OKAY through a core reset,
+      // which then leaves ABORTED set.
+      if (core_reset && !bist_taken) begin
         resp_q <= RESP_SLVERR;
       end else if (ack && !write_q) begin
         rdata_q <= table_rdata;
@@ -402,13 +433,18 @@ module llsc_ctrl_axil (
       bist_busy_seen_q <= 1'b0;
       aborted_q <= 1'b0;
     end else begin
+      // ALL of a START is stored once the core has taken the start.
       if (start_access && bist_ctrl_write) begin
         bist_all_q <= w_data_q[1];
+      end else if (bist_accepted) begin
+        bist_all_q <= request_wdata_q[0];
       end
 
-      // A core reset stays pending in the core until it is acknowledged here,
-      // so that one that ends while this domain is still in reset is seen.
-      reset_ack_q <= reset_pending;
+      // A core reset stays pending in the core until it is acknowledged here.
+      // The acknowledge waits for the core reset to end, and the core ignores
+      // it while this domain is in reset, so a reset of both domains in any
+      // order leaves the flag set.
+      reset_ack_q <= reset_pending && !core_reset;
       if (reset_pending) begin
         reset_seen_q <= 1'b1;
       end else if (start_access && flags_write && w_data_q[0]) begin
@@ -417,17 +453,19 @@ module llsc_ctrl_axil (
 
       // The core clears its BIST busy flag one clk edge after its reset
       // starts, so the flag sampled one control cycle earlier still shows the run.
+      // A start taken and reset within one control cycle shows no busy flag
+      // here, so taken also counts.
       bist_busy_seen_q <= bist_busy;
-      if (start_access && bist_start) begin
-        aborted_q <= 1'b0;
-      end else if (core_reset && bist_busy_seen_q) begin
+      if (core_reset && (bist_busy_seen_q || bist_taken)) begin
         aborted_q <= 1'b1;
+      end else if (bist_accepted) begin
+        aborted_q <= 1'b0;
       end
     end
   end
 
-  // The valid outputs fall with the readies when the reset starts, one
-  // control cycle before their flops are cleared.
+  // The valid outputs fall with the readies when the reset starts, two
+  // control cycles before their flops are cleared.
   assign axil_bvalid = bvalid_q && !ctl_rst;
   assign axil_bresp = resp_q;
   assign axil_rvalid = rvalid_q && !ctl_rst;

@@ -20,6 +20,7 @@ module llsc_ctrl_table (
   input  logic [31:0]         request_wdata,
   output logic                ack,
   output logic [31:0]         ack_rdata,
+  output logic                taken,
   output logic                busy,
 
   // index table port
@@ -83,6 +84,7 @@ module llsc_ctrl_table (
   logic [3:0][5:0] part_bist_fail_q;
   logic           ack_q;
   logic [31:0]    rdata_q;
+  logic           taken_q;
 
   logic           index_bist_start_q;
   logic           bist_busy_q;
@@ -91,7 +93,18 @@ module llsc_ctrl_table (
 
   // The partitions leave reset one cycle after the top, so no request is
   // taken before part_rst has fallen.
-  assign accept = state_q == IDLE && request && !part_rst;
+  assign accept = state_q == IDLE && request && !rst && !part_rst;
+
+  // Taken lasts until the control domain drops the request, and the core
+  // reset does not clear it. The control domain reads it to tell whether a
+  // BIST start cut short by a core reset had already begun.
+  always_ff @(posedge clk) begin
+    if (!request) begin
+      taken_q <= 1'b0;
+    end else if (accept) begin
+      taken_q <= 1'b1;
+    end
+  end
 
   // request fields, held for the whole access
   logic request_clk;
@@ -291,6 +304,7 @@ module llsc_ctrl_table (
   // outputs
   assign ack = ack_q;
   assign ack_rdata = rdata_q;
+  assign taken = taken_q;
   assign busy = state_q != IDLE;
 
   assign idx_req = idx_req_q;
