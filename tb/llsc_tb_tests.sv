@@ -490,11 +490,81 @@
     drain();
   endtask
 
+  // Sends the queued ticks with tick_tvalid held at 1 and fails at the first cycle in which tick_tready is 0.
+  task automatic full_rate_run(string name);
+    int unsigned accepted_before;
+    longint unsigned first_cycle;
+    int waited;
+    bit fell;
+    accepted_before = bench.ticks_accepted;
+    waited = 0;
+    while (bench.ticks_accepted == accepted_before) begin
+      clk_step();
+      waited++;
+      if (waited > 100) begin
+        bench.fail($sformatf("%s: no tick accepted", name));
+        return;
+      end
+    end
+    first_cycle = last_accept_cycle;
+    fell = 1'b0;
+    while (bench.tick_queue.size() > 0 || seen.tick_tvalid) begin
+      clk_step();
+      if (seen.tick_tvalid && !seen.tick_tready && !fell) begin
+        bench.fail($sformatf("%s: tick_tready fell %0d cycles after the first tick was accepted, %0d ticks in",
+          name, cycle - first_cycle, bench.ticks_accepted - accepted_before));
+        fell = 1'b1;
+      end
+    end
+    figure($sformatf("%s_ticks_per_kcycle", name),
+      (longint'(bench.ticks_accepted - accepted_before) * 1000) / longint'(last_accept_cycle - first_cycle + 1));
+    drain();
+  endtask
+
+  // Ticks of 0, 1 and 2 events. The excess of events over ticks is tracked for the runs that end at the
+  // newest tick, and no tick may lift it above 16. Stretches that lean towards two events alternate with
+  // stretches that lean towards none, so the stream keeps meeting the limit and falling back.
+  task automatic rule_held_ticks(int tick_total, int none [], int one [], int two []);
+    int excess;
+    int lean;
+    int remaining;
+    excess = 0;
+    lean = 0;
+    remaining = 0;
+    for (int number = 0; number < tick_total; number++) begin
+      int events;
+      int chance;
+      if (remaining == 0) begin
+        lean = bench.random_range(0, 2);
+        remaining = bench.random_range(8, 96);
+      end
+      remaining--;
+      do begin
+        chance = bench.random_range(0, 99);
+        case (lean)
+          0: events = (chance < 50) ? 2 : (chance < 75) ? 1 : 0;
+          1: events = (chance < 25) ? 2 : (chance < 50) ? 1 : 0;
+          default: events = (chance < 40) ? 2 : (chance < 60) ? 1 : 0;
+        endcase
+      end while (excess + events - 1 > 16);
+      excess = (excess + events - 1 > 0) ? excess + events - 1 : 0;
+      case (events)
+        0: bench.send_tick(none[bench.random_range(0, none.size() - 1)], bench.random_range(-4000, 4000), number);
+        1: bench.send_tick(one[bench.random_range(0, one.size() - 1)], bench.random_range(-4000, 4000), number);
+        default: bench.send_tick(two[bench.random_range(0, two.size() - 1)], bench.random_range(-4000, 4000),
+          number);
+      endcase
+    end
+  endtask
+
   task automatic test_burst();
     int pattern_two [] = '{12'h020, 12'h000, 12'h021, 12'h004};
     int pattern_three [] = '{12'h030, 12'h000, 12'h004, 12'h031, 12'h004, 12'h000};
     int pattern_sixteen [] = '{12'h016, 12'h000, 12'h004, 12'h000, 12'h004, 12'h000, 12'h004, 12'h000,
                                12'h004, 12'h000, 12'h004, 12'h000, 12'h004, 12'h000, 12'h004, 12'h000};
+    int sources_none [] = '{1, 12'h050};
+    int sources_one [] = '{12'h051, 12'h052, 12'h853, 12'h854};
+    int sources_two [] = '{20, 12'h055, 12'h856, 12'h057, 12'h858, 12'h059};
     for (int partition = 0; partition < 4; partition++) begin
       for (int lane = 0; lane < 4; lane++) begin
         bench.load_edge(partition, lane, lane, bench.random_range(-3000, 3000));
@@ -519,6 +589,63 @@
     burst_pattern("burst_2_0", pattern_two, 200, 2000);
     burst_pattern("burst_3_0_0", pattern_three, 200, 2004);
     burst_pattern("burst_16_15", pattern_sixteen, 200, 2048);
+
+    // Full rate with empty ticks. Source 20 gives an event in P0 (target 41, sub-bank 1) and one in P1 (target
+    // 46, sub-bank 2), and source 1 none. Sixteen ticks of each alternate, which puts the excess of events over
+    // ticks at exactly 16.
+    stop_and_drain();
+    bench.load_accumulator(0, 41, 0, 0, 0);
+    bench.load_accumulator(1, 46, 0, 0, 0);
+    bench.load_edge(0, 100, 41, 256);
+    bench.load_edge(1, 100, 46, 256);
+    bench.load_index(20, 100, 1, 1, 0, 0);
+    bench.load_index(1, 0, 0, 0, 0, 0);
+    set_run(1'b1);
+    for (int number = 0; number < 6144; number++) begin
+      bench.send_tick(((number / 16) % 2 == 0) ? 20 : 1, 1, number);
+    end
+    full_rate_run("full_rate_16_16");
+
+    // random ticks of 0, 1 and 2 events
+    stop_and_drain();
+    for (int partition = 0; partition < 4; partition++) begin
+      bench.load_edge(partition, 200, 96, bench.random_range(-3000, 3000));
+      bench.load_edge(partition, 201, 97, bench.random_range(-3000, 3000));
+      bench.load_edge(partition, 202, 98, bench.random_range(-3000, 3000));
+      bench.load_accumulator(partition, 96, 0, 0, 0);
+      bench.load_accumulator(partition, 97, bench.random_range(-1000, 1000), 0, 0);
+      bench.load_accumulator(partition, 98, 0, 0, 16'hFFFF);
+    end
+    bench.load_index(12'h050, 202, 1, 0, 0, 1);
+    bench.load_index(12'h051, 200, 1, 0, 0, 0);
+    bench.load_index(12'h052, 200, 0, 1, 0, 0);
+    bench.load_index(12'h853, 200, 0, 0, 1, 0);
+    bench.load_index(12'h854, 201, 0, 0, 0, 1);
+    bench.load_index(12'h055, 200, 2, 0, 0, 0);
+    bench.load_index(12'h856, 200, 0, 0, 1, 1);
+    bench.load_index(12'h057, 201, 0, 1, 0, 1);
+    bench.load_index(12'h858, 200, 0, 0, 2, 0);
+    bench.load_index(12'h059, 201, 1, 0, 1, 0);
+    set_run(1'b1);
+    rule_held_ticks(6000, sources_none, sources_one, sources_two);
+    full_rate_run("full_rate_random");
+
+    // Deepest run queue under the rule: a one-event tick, a 16-event tick, a two-event tick and a row of
+    // one-event ticks leave 17 runs queued ahead of a push. Empty ticks then let the merge catch up.
+    stop_and_drain();
+    set_run(1'b1);
+    for (int round = 0; round < 40; round++) begin
+      bench.send_tick(12'h051, 1, round);
+      bench.send_tick(12'h016, 1, round);
+      bench.send_tick(12'h055, 1, round);
+      for (int number = 0; number < 60; number++) begin
+        bench.send_tick(12'h051, 1, round);
+      end
+      for (int number = 0; number < 20; number++) begin
+        bench.send_tick(1, 1, round);
+      end
+    end
+    full_rate_run("full_rate_queue_depth");
 
     // 127 threshold-zero edges
     stop_and_drain();
@@ -1185,6 +1312,162 @@
     end
   endtask
 
+  // Address and data go out together. Returns at the ctl_clk edge that took the later of the two.
+  task automatic write_until_taken(logic [17:0] address, logic [31:0] data, output bit taken);
+    bit address_taken;
+    bit data_taken;
+    int waited;
+    ctl_step();
+    axil_awvalid = 1'b1;
+    axil_awaddr = address;
+    axil_wvalid = 1'b1;
+    axil_wdata = data;
+    axil_wstrb = 4'b1111;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    waited = 0;
+    while (!(address_taken && data_taken) && waited < AXIL_TIMEOUT) begin
+      ctl_step();
+      if (seen.axil_awvalid && seen.axil_awready) begin
+        address_taken = 1'b1;
+        axil_awvalid = 1'b0;
+      end
+      if (seen.axil_wvalid && seen.axil_wready) begin
+        data_taken = 1'b1;
+        axil_wvalid = 1'b0;
+      end
+      waited++;
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    taken = address_taken && data_taken;
+    if (!taken) begin
+      bench.fail($sformatf("write to %h was never accepted", address));
+    end
+  endtask
+
+  task automatic write_response(output logic [1:0] response, output bit answered);
+    int waited;
+    axil_bready = 1'b1;
+    answered = 1'b0;
+    response = '0;
+    waited = 0;
+    while (!answered && waited < AXIL_TIMEOUT) begin
+      ctl_step();
+      if (seen.axil_bvalid && seen.axil_bready) begin
+        answered = 1'b1;
+        response = seen.axil_bresp;
+      end
+      waited++;
+    end
+    axil_bready = 1'b0;
+  endtask
+
+  // BIST start met by a core reset
+  logic [17:0] known_address [$];
+  logic [31:0] known_word [$];
+
+  task automatic load_known_words();
+    known_address.delete();
+    known_word.delete();
+    bench.load_index(0, 11'h2A5, 5, 17, 33, 101);
+    bench.load_index(2048, 11'h5A3, 99, 66, 3, 120);
+    for (int word = 0; word < 2; word++) begin
+      known_address.push_back(index_address(0, word));
+      known_word.push_back((word == 0) ? 32'h2A5 : {4'b0, 7'd101, 7'd33, 7'd17, 7'd5});
+      known_address.push_back(index_address(2048, word));
+      known_word.push_back((word == 0) ? 32'h5A3 : {4'b0, 7'd120, 7'd3, 7'd66, 7'd99});
+    end
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int edge_number = 0; edge_number < 8; edge_number++) begin
+        bench.load_edge(partition, edge_number, bench.random_range(0, 511), bench.random_range(0, 65535),
+          bench.random_range(0, 127));
+        known_address.push_back(edge_address(partition, edge_number));
+        known_word.push_back(bench.edge_word[partition][edge_number]);
+      end
+      for (int target = 0; target < 4; target++) begin
+        bench.load_accumulator(partition, target, bench.random_value(), bench.random_value(),
+          bench.random_range(1, 65535));
+        for (int field = 0; field < 3; field++) begin
+          known_address.push_back(accumulator_address(partition, target, field));
+          known_word.push_back(bench.expected_field(partition, target, field));
+        end
+      end
+    end
+  endtask
+
+  // An OKAY start must have run far enough to be aborted, and a refused one must have left every table word.
+  task automatic bist_start_cut(int delay);
+    logic [1:0] response;
+    logic [31:0] status;
+    logic [31:0] data;
+    bit taken;
+    bit answered;
+    int changed;
+    int polls;
+    pulse_control_reset();
+    wait_idle();
+    bench.read_expect(BIST_STATUS_ADDRESS, 32'h0, OKAY);
+    flush();
+    write_until_taken(BIST_CTRL_ADDRESS, 32'h1, taken);
+    if (!taken) begin
+      return;
+    end
+    fork
+      begin
+        repeat (delay) begin
+          clk_step();
+        end
+        rst_n = 1'b0;
+        repeat (8) begin
+          clk_step();
+        end
+        rst_n = 1'b1;
+      end
+      write_response(response, answered);
+    join
+    bench.ticks_since_core_reset = 0;
+    bench.events_since_core_reset = 0;
+    poll_until_core_out(polls);
+    read_register(BIST_STATUS_ADDRESS, status);
+
+    // The words are read only after a refusal. After an accepted start they are loaded again, since BIST
+    // may have overwritten any of them.
+    changed = 0;
+    foreach (known_address[slot]) begin
+      if (answered && response === OKAY) begin
+        bench.write_expect(known_address[slot], known_word[slot], OKAY);
+      end else begin
+        read_register(known_address[slot], data);
+        if (data !== known_word[slot]) begin
+          changed++;
+          bench.write_expect(known_address[slot], known_word[slot], OKAY);
+        end
+      end
+    end
+    $display("BIST start with rst_n %0d clk cycles after its handshake: %s, BIST_STATUS %h%s", delay,
+      answered ? response_name(response) : "no response", status,
+      (answered && response === OKAY) ? "" : $sformatf(", %0d of %0d words changed", changed, known_address.size()));
+    if (!answered) begin
+      bench.fail($sformatf("BIST start with rst_n %0d clk cycles after its handshake got no response", delay));
+    end else if (response === OKAY) begin
+      if (status !== 32'h4) begin
+        bench.fail($sformatf("BIST start with rst_n %0d clk cycles after its handshake: OKAY, but BIST_STATUS %s",
+          delay, $sformatf("reads %h, not ABORTED", status)));
+      end
+    end else if (response === SLVERR) begin
+      if (status !== 32'h0 || changed != 0) begin
+        bench.fail($sformatf("BIST start with rst_n %0d clk cycles after its handshake: SLVERR, but BIST_STATUS %s",
+          delay, $sformatf("reads %h and %0d of %0d table words changed", status, changed, known_address.size())));
+      end
+    end else begin
+      bench.fail($sformatf("BIST start with rst_n %0d clk cycles after its handshake: %s", delay,
+        response_name(response)));
+    end
+    wait_idle();
+    bench.read_expect(STATUS_ADDRESS, 32'h1, OKAY);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     int polls;
@@ -1290,6 +1573,142 @@
     poll_until_core_out(polls);
     bench.read_expect(BIST_STATUS_ADDRESS, 32'h4, OKAY);
     bench.read_expect(STATUS_ADDRESS, 32'h1, OKAY);
+
+    // BIST start met by a core reset
+    load_known_words();
+    for (int delay = 0; delay <= 24; delay += 2) begin
+      bist_start_cut(delay);
+    end
+  endtask
+
+  // Write A goes out alone, and write B follows on each channel as soon as A has been taken there. ctl_rst_n
+  // falls the given number of clk cycles after the ctl_clk edge that took the last of A, and is held for 4
+  // ctl_clk cycles. Every write taken whole before the fall must be carried out, and any other is retried.
+  task automatic two_writes_cut(int partition, int delay, output bit second_answered);
+    string names [2] = '{"A", "B"};
+    int target [2] = '{80, 81};
+    logic [17:0] address [2];
+    logic [31:0] data [2];
+    bit address_taken [2];
+    bit data_taken [2];
+    int address_next;
+    int data_next;
+    int answers;
+    int elapsed;
+    int second_taken_at;
+    int low;
+    int waited;
+    bit cut;
+    bit released;
+    logic [31:0] after;
+    for (int slot = 0; slot < 2; slot++) begin
+      address[slot] = accumulator_address(partition, target[slot], FIELD_THRESHOLD);
+      data[slot] = 32'h0100 * (slot + 1) + delay;
+      address_taken[slot] = 1'b0;
+      data_taken[slot] = 1'b0;
+    end
+    address_next = 0;
+    data_next = 0;
+    answers = 0;
+    elapsed = -1;
+    second_taken_at = -1;
+    low = 0;
+    waited = 0;
+    cut = 1'b0;
+    released = 1'b0;
+    second_answered = 1'b0;
+    wait_idle();
+    flush();
+    ctl_step();
+    axil_awvalid = 1'b1;
+    axil_awaddr = address[0];
+    axil_wvalid = 1'b1;
+    axil_wdata = data[0];
+    axil_wstrb = 4'b1111;
+    axil_bready = 1'b1;
+    while (!released) begin
+      clk_step();
+
+      // handshakes at a ctl_clk edge
+      if (ctl_clk && !cut) begin
+        if (seen.axil_awvalid && seen.axil_awready) begin
+          address_taken[address_next] = 1'b1;
+          address_next++;
+          if (address_next < 2) begin
+            axil_awaddr = address[address_next];
+          end else begin
+            axil_awvalid = 1'b0;
+          end
+        end
+        if (seen.axil_wvalid && seen.axil_wready) begin
+          data_taken[data_next] = 1'b1;
+          data_next++;
+          if (data_next < 2) begin
+            axil_wdata = data[data_next];
+          end else begin
+            axil_wvalid = 1'b0;
+          end
+        end
+        if (seen.axil_bvalid && seen.axil_bready) begin
+          if (seen.axil_bresp !== OKAY) begin
+            bench.fail($sformatf("write %s to a threshold: %s", names[answers], response_name(seen.axil_bresp)));
+          end
+          answers++;
+        end
+        if (second_taken_at < 0 && address_taken[1] && data_taken[1]) begin
+          second_taken_at = elapsed + 1;
+        end
+      end
+
+      // control reset
+      if (elapsed >= 0) begin
+        elapsed++;
+      end else if (address_taken[0] && data_taken[0]) begin
+        elapsed = 0;
+      end
+      if (cut) begin
+        low++;
+        if (low == 8) begin
+          ctl_rst_n = 1'b1;
+          axil_abort = 1'b0;
+          released = 1'b1;
+        end
+      end else if (elapsed == delay) begin
+        ctl_rst_n = 1'b0;
+        axil_abort = 1'b1;
+        axil_idle_outputs();
+        second_answered = (answers == 2);
+        cut = 1'b1;
+      end
+      waited++;
+      if (waited > 400 && !cut) begin
+        bench.fail("write A was never accepted");
+        axil_idle_outputs();
+        return;
+      end
+    end
+    $display("two writes, ctl_rst_n %0d clk cycles after A was taken: B taken %s, %0d answered", delay,
+      (second_taken_at < 0) ? "never" : $sformatf("%0d clk cycles after A", second_taken_at), answers);
+
+    // read back, retry the rest
+    wait_idle();
+    for (int slot = 0; slot < 2; slot++) begin
+      read_field(partition, target[slot], FIELD_THRESHOLD, after);
+      if (address_taken[slot] && data_taken[slot]) begin
+        if (after !== data[slot]) begin
+          bench.fail($sformatf("write %s, taken before ctl_rst_n fell %0d clk cycles after A, reads %h, not %h",
+            names[slot], delay, after, data[slot]));
+        end
+        bench.accumulator_threshold[partition][target[slot]] = int'(data[slot]);
+      end else begin
+        if (after !== bench.expected_field(partition, target[slot], FIELD_THRESHOLD)) begin
+          bench.fail($sformatf("write %s, not taken whole before the control reset, changed the threshold to %h",
+            names[slot], after));
+        end
+        bench.load_field(partition, target[slot], FIELD_THRESHOLD, int'(data[slot]));
+        bench.read_expect(address[slot], data[slot], OKAY);
+      end
+    end
   endtask
 
   // control reset alone
@@ -1426,6 +1845,23 @@
       bench.read_expect(accumulator_address(trial, 67, FIELD_PUBLISHED), bench.expected_field(trial, 67,
         FIELD_PUBLISHED), OKAY);
     end
+
+    // two writes outstanding
+    for (int partition = 0; partition < 4; partition++) begin
+      bench.load_accumulator(partition, 80, 0, 0, 16'h0F0F);
+      bench.load_accumulator(partition, 81, 0, 0, 16'h0F0F);
+    end
+    for (int delay = 0; delay <= 120; delay++) begin
+      bit second_answered;
+      two_writes_cut(delay % 4, delay, second_answered);
+      if (second_answered) begin
+        break;
+      end
+      if (delay == 120) begin
+        bench.fail("write B was still unanswered 120 clk cycles after A was taken");
+      end
+    end
+
     set_run(1'b1);
     reset_traffic(50);
     stop_and_drain();
@@ -1440,6 +1876,48 @@
     bench.read_expect(FLAGS_ADDRESS, 32'h1, OKAY);
     bench.read_expect(BIST_CTRL_ADDRESS, 32'h0, OKAY);
     check_counters();
+  endtask
+
+  // A positive lead drops rst_n that many clk cycles before ctl_rst_n, a negative one ctl_rst_n first. Each
+  // reset is held for its own length, so they rise apart.
+  task automatic pulse_reset_pair(int phase, int lead, int control_length);
+    int core_fall;
+    int core_rise;
+    int control_fall;
+    int control_rise;
+    int last;
+    flush();
+    clk_step();
+    while (ctl_clk != ((phase == 0) ? 1'b1 : 1'b0)) begin
+      clk_step();
+    end
+    core_fall = (lead < 0) ? -lead : 0;
+    core_rise = core_fall + 8;
+    control_fall = (lead > 0) ? lead : 0;
+    control_rise = control_fall + 2 * control_length;
+    last = (core_rise > control_rise) ? core_rise : control_rise;
+    for (int step = 0; step <= last; step++) begin
+      if (step == core_fall) begin
+        rst_n = 1'b0;
+      end
+      if (step == core_rise) begin
+        rst_n = 1'b1;
+      end
+      if (step == control_fall) begin
+        ctl_rst_n = 1'b0;
+        axil_abort = 1'b1;
+        axil_idle_outputs();
+      end
+      if (step == control_rise) begin
+        ctl_rst_n = 1'b1;
+        axil_abort = 1'b0;
+      end
+      if (step < last) begin
+        clk_step();
+      end
+    end
+    bench.ticks_since_core_reset = 0;
+    bench.events_since_core_reset = 0;
   endtask
 
   task automatic test_both_resets();
@@ -1525,6 +2003,30 @@
     stop_and_drain();
     check_counters();
     bench.check_all_accumulators();
+
+    // both resets at their minimum lengths, either first
+    bench.write_expect(FLAGS_ADDRESS, 32'h1, OKAY);
+    for (int control_length = 4; control_length <= 8; control_length += 4) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int lead = -8; lead <= 8; lead++) begin
+          int polls;
+          string first;
+          first = (lead < 0) ? $sformatf("ctl_rst_n first by %0d", -lead) : $sformatf("rst_n first by %0d", lead);
+          bench.read_expect(FLAGS_ADDRESS, 32'h0, OKAY);
+          pulse_reset_pair(phase, lead, control_length);
+          poll_until_core_out(polls);
+          read_register(FLAGS_ADDRESS, data);
+          if (data !== 32'h1) begin
+            bench.fail($sformatf("FLAGS reads %h after both resets, %s clk cycles (phase %0d, %0d ctl_clk cycles low)",
+              data, first, phase, control_length));
+          end
+          bench.read_expect(CTRL_ADDRESS, 32'h0, OKAY);
+          bench.read_expect(STATUS_ADDRESS, 32'h1, OKAY);
+          bench.write_expect(FLAGS_ADDRESS, 32'h1, OKAY);
+        end
+      end
+    end
+    check_counters();
 
     // Both resets during BIST read as after power-up, with ABORTED at 0, whichever falls first. BIST overwrites
     // the tables, so this comes last.
