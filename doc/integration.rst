@@ -378,7 +378,7 @@ paths from the pins are bounded to one core period (889 ps in ``func`` and
      - 4 ``ctl_clk`` cycles
    * - seen at the ports
      - within 3 ``clk`` cycles of the falling edge
-     - within 2 ``ctl_clk`` cycles
+     - within 2 ``ctl_clk`` cycles at AXI4-Lite and 3 at ``tick_tready``
    * - ends
      - at most 3 ``clk`` cycles after the rising edge, 4 in the partitions
      - at most 3 ``ctl_clk`` cycles after the rising edge

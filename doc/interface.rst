@@ -173,6 +173,10 @@ The index has one entry for each source instrument:
      - 7 each
      - number of edges of the source in partition p, 0 to 127
 
+An index entry is stored as one 39-bit word with ``base`` in bits 10:0 and
+``count[0]`` to ``count[3]`` in bits 17:11, 24:18, 31:25 and 38:32, so bits
+38:11 hold bits 27:0 of register word 1 (see `Address map`_).
+
 Each partition p owns the 512 targets 512p to 512p+511 and holds 2,048 edges.
 Edge e of partition p is
 
@@ -261,8 +265,10 @@ group. The core accepts ticks as long as its internal buffers have
 room, so ``tick_tready`` falls only after such a burst has filled them.
 
 With the pipeline idle and ``reprice_ready`` at 1, the first event of a tick
-is valid at ``reprice_data`` at most 22 cycles after the cycle in which the
-tick was accepted (the design's figure is 20, from the plan's pipeline).
+is transferred at most 22 ``clk`` cycles after the tick, counted from the
+``clk`` edge at which the tick is transferred to the edge at which the event
+is transferred. The design takes 19 cycles, the largest figure of the
+testbench's ``latency`` run.
 
 Control interface
 -----------------
@@ -284,18 +290,23 @@ AXI4-Lite slave on ``ctl_clk`` with 18-bit byte addresses and 32-bit data.
      - out
 
 The protection signals are not implemented. The slave executes one access
-at a time. A write needs both its address and its data, which may arrive in
-either order. When a complete write and a read are waiting together, the
-write is executed first. The response is given once the access has taken
-effect: a table write has been written to its macro, and a read's data has
-been returned from it.
+at a time, and it takes AW, W and AR only while no access is executing and
+neither a read nor a complete write is held, so a request presented during
+an access waits at the ports. A write needs both its address and its data,
+which may arrive in either order, and a read can go ahead of a write whose
+other half has not yet arrived. When the slave is idle and a complete write
+and a read are presented together, the write is executed first. The response is given once the access
+has taken effect: a table write has been written to its macro, and a read's
+data has been returned from it. A register access is executed at the
+``ctl_clk`` edge one cycle before its BVALID or RVALID rises.
 
 Responses are OKAY (00), SLVERR (10) or DECERR (11). An access answered
 with SLVERR or DECERR changes nothing, and a read so answered returns 0.
-DECERR is checked first, so an address outside the map answers DECERR
-whatever its alignment or strobe.
+An address is in the map when the 32-bit word that holds it is, and DECERR
+is checked first. For example, 0x10001 answers SLVERR and 0x3000D answers
+DECERR, whatever the strobe.
 
-* DECERR: the address is not in the map below.
+* DECERR: the word that holds the address is not in the map below.
 * SLVERR: the address is not a multiple of 4, or a write's ``wstrb`` is not
   4'b1111.
 * SLVERR: an access to a table, or a write of 1 to ``BIST_CTRL.START``,
@@ -388,17 +399,23 @@ Offsets not listed in 0x00 to 0x27 read 0 and ignore writes, with OKAY.
 Bits not listed read 0.
 
 ``RUN`` = 1 lets the core accept ticks. ``RUN`` = 0 holds ``tick_tready``
-at 0 from at most two ``clk`` cycles after the write's response. Ticks
-already accepted are processed and their events are sent. ``IDLE`` is 1 when
-no accepted tick is still in the core, no table access is under way there
-and the reprice output holds no event.
-``BIST_BUSY`` is 1 from the cycle after an accepted ``START`` until every BIST
-engine has finished. ``CORE_RESET`` is 1 while any part of the core domain
-is in reset (see `Resets`_). ``CORE_RESET_SEEN`` is set by every core reset,
-including the first one after power-up, and cleared by writing 1 to it.
+at 0 from the ``clk`` edge at which BVALID of the write rises, so no tick is
+accepted after that edge. Ticks already accepted are processed and their
+events are sent. ``IDLE`` is 1 when no accepted tick is still in the core,
+no table access is under way there and the reprice output holds no event.
+``BIST_BUSY`` is 1 from the cycle after an accepted ``START`` until every
+BIST engine has finished, and it stays 1 for at most 4 ``clk`` cycles more
+than the longest engine's count (see `Memory BIST`_). ``CORE_RESET`` is 1
+while any part of the core domain is in reset (see `Resets`_).
+``CORE_RESET_SEEN`` is set by every core reset, including the first one after
+power-up, and cleared by writing 1 to it. A write of 1 executed during a core
+reset, or at the edge at which that reset counts as seen (see `Resets`_),
+leaves the flag set.
 
 ``TICK_COUNT`` and ``EVENT_COUNT`` live in the core domain and are cleared
-by ``rst_n``. ``LANES`` reads 4.
+by ``rst_n``. A read returns the number of ticks or events transferred at
+least two ``clk`` edges before the ``ctl_clk`` edge at which the read is
+executed. ``LANES`` reads 4.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -438,18 +455,23 @@ with ``ALL`` = 0. The index pair takes 286,720 and 40,960 cycles.
 
 A write with ``START`` = 0 only stores ``ALL``, and a refused ``START``
 leaves ``ALL`` unchanged. The response to an accepted ``START`` is given once
-every engine has started. An accepted ``START`` clears ``DONE``, ``FAIL``,
-``ABORTED`` and ``BIST_FAIL``. A core reset clears ``DONE``, ``FAIL`` and
-``BIST_FAIL``, and sets ``ABORTED`` if BIST was running. A control reset
-clears ``ABORTED``, so a reset of both domains leaves it at 0 (see `Resets`_).
-When the last engine finishes, ``DONE`` is set and ``FAIL`` is
-the OR of ``BIST_FAIL``. BIST overwrites every table, so the tables must be
-loaded again afterwards. Each March C- run ends with every word holding its
-background, so a completed BIST leaves every table word at the last
-background: all ones with ``ALL`` = 0, and with ``ALL`` = 1 the complement of the
-block pattern of block size 1 (bit i is 1 where i is odd). An edge read then returns
-0xFFFFFFFF with ``ALL`` = 0, for example. While BIST runs, ``RUN`` cannot be set, tables
-cannot be accessed and a second ``START`` is refused, each with SLVERR.
+every engine has started. A ``START`` met by a core reset before its
+response is answered OKAY if any engine has started, with ``BIST_STATUS``
+then reading ``ABORTED`` (BIST ran and the tables must be loaded again), and
+otherwise SLVERR, with no table word changed. An accepted ``START`` clears
+``DONE``, ``FAIL``, ``ABORTED`` and ``BIST_FAIL``. A core reset clears
+``DONE``, ``FAIL`` and ``BIST_FAIL``, and sets ``ABORTED`` if BIST was
+running. A control reset clears ``ABORTED``, so a reset of both domains
+leaves it at 0 (see `Resets`_). When the last engine finishes, ``DONE`` is
+set and ``FAIL`` is the OR of ``BIST_FAIL``. BIST overwrites every table, so
+the tables must be loaded again afterwards. Each March C- run ends with every
+word holding its background, so a completed BIST leaves every table word at
+the last background: all ones with ``ALL`` = 0, and with ``ALL`` = 1 the
+complement of the block pattern of block size 1 (bit i is 1 where i is odd).
+With ``ALL`` = 0 an edge read then returns 0xFFFFFFFF, for example, and with
+``ALL`` = 1 an index entry reads 0x2AA in word 0 and 0x5555555 in word 1.
+While BIST runs, ``RUN`` cannot be set, tables cannot be accessed and a
+second ``START`` is refused, each with SLVERR.
 
 Clocks
 ------
@@ -487,7 +509,8 @@ power-up.
        under way (its response is dropped)
    * - during the reset
      - ``tick_tready`` = 0, ``reprice_valid`` = 0, ``STATUS.CORE_RESET`` = 1
-     - every AXI4-Lite ready and valid output is 0, ``tick_tready`` = 0
+     - every AXI4-Lite ready and valid output is 0 from 2 ``ctl_clk`` cycles
+       after ``ctl_rst_n`` falls, and ``tick_tready`` is 0 from at most 3
 
 A core reset takes effect at the ports at most 3 ``clk`` cycles after
 ``rst_n`` falls, and inside the partitions at most 4. It ends at most 3
@@ -502,17 +525,23 @@ sets ``RUN`` again. ``CORE_RESET_SEEN`` tells it that this is needed. A core
 reset during BIST stops it and sets ``BIST_STATUS.ABORTED``.
 
 A control reset clears ``RUN``, so the core stops accepting ticks, but the
-core finishes what it holds. Every AXI4-Lite ready and valid output is 0 from
-2 ``ctl_clk`` cycles after ``ctl_rst_n`` falls. A control reset clears
-``CORE_RESET_SEEN`` unless a core reset has not yet been seen by the control
-domain, as with one that overlaps the control reset at power-up. AXI4-Lite accepts a new access from the first
-``ctl_clk`` cycle after the control reset ends, at most 3 ``ctl_clk`` cycles
-after ``ctl_rst_n`` rises. A table access that was under way still
-completes in the core, and ``STATUS.IDLE`` stays 0 until it has, so a new
-table access in the first cycle after the reset receives SLVERR while the old
-access is still under way, and never the old access's data. A write whose
-address and data were both accepted before the control reset is carried
-out.
+core finishes what it holds. The control reset takes effect at the
+``ctl_clk`` edge from which the AXI4-Lite outputs are 0. AXI4-Lite accepts a
+new access from the first ``ctl_clk`` cycle after the control reset ends, at
+most 3 ``ctl_clk`` cycles after ``ctl_rst_n`` rises. A table access that was
+under way still completes in the core, and ``STATUS.IDLE`` stays 0 until it
+has, so a new table access in the first cycle after the reset receives
+SLVERR while the old access is still under way, and never the old access's
+data. Every write whose address and data the slave has taken is carried
+out, also when a control reset follows, and the reset acts after it, so
+``CTRL`` and ``BIST_CTRL`` read 0 afterwards. After such a write of
+``RUN`` = 1, ticks may be accepted until ``tick_tready`` falls.
+
+A core reset counts as seen by the control domain at the first ``ctl_clk``
+edge at which ``STATUS.CORE_RESET`` reads 0, or at the first edge after the
+control reset ends if that is later. A control reset that takes effect at or
+before that edge leaves ``CORE_RESET_SEEN`` set, and one that takes effect
+after it clears the flag.
 
 In a reset of both domains, ``rst_n`` and ``ctl_rst_n`` are low at the same
 time, each for at least its minimum length, and either may fall first. It
@@ -540,8 +569,9 @@ with either value of ``ALL`` and whether or not BIST or traffic was running.
      - the core reset empties the pipeline and stops BIST
    * - ``FLAGS``
      - 0x1
-     - the control domain sees the core reset only after its own reset has
-       ended, so ``CORE_RESET_SEEN`` is set
+     - the core keeps its reset pending until the control domain acknowledges
+       it, which happens only once both resets have ended, so
+       ``CORE_RESET_SEEN`` is set whichever reset falls or rises first
    * - ``BIST_CTRL``
      - 0
      -

@@ -54,11 +54,26 @@ together with each busy one takes four cycles for three ticks, and a
 look-ahead pointer that passes one empty tick per cycle still stalls behind
 a pattern such as 8, 8 and fourteen empty ticks (692 ticks per 1,000 cycles
 in a unit simulation). The merge therefore takes done records, one tick per
-cycle, into an eight-entry queue of runs ahead of the head. A tick whose
-records all show zero events is folded into the run of the tick before it,
-and a retiring tick releases its whole run, so empty ticks cost nothing. The
+cycle, into a queue of 18 runs ahead of the head. A tick whose records all
+show zero events is folded into the run of the tick before it, and a
+retiring tick releases its whole run, so empty ticks cost nothing. The
 merge attaches the sequence number and the global target, retires the tags,
 and feeds the reprice output's two-entry skid buffer.
+
+The queue size follows from the full-rate rule of the interface
+specification (Throughput and latency). Intake takes at most one tick per
+cycle, as fast as ticks arrive, so a push that waits for room is never made
+up, and the lag then grows until every tag is in use. The queue must
+therefore have room whenever a tick with events is pushed. Say the queue was
+last empty at cycle s and a tick with events is pushed at cycle t. The ticks
+taken in from s to t hold at most (t - s + 1) + 16 events under the rule, and
+the merge has sent one event in every one of those cycles but at most one,
+the cycle after the empty queue took its run. The runs ahead of the pushed
+tick, which holds at least one event, then hold at most 17 events to send,
+and since a run retires with its last event, each holds at least one. So at
+most 17 runs are queued at a push, and 18 entries never hold up intake. A
+one-event tick into the empty queue, then a 16-event tick, a two-event tick
+and a row of one-event ticks queues exactly 17.
 
 ``tick_tready`` is a flop. It is 1 while ``RUN`` is 1, the core is out of
 reset and the skid buffer will have an entry free in the next cycle. A tick
@@ -78,33 +93,39 @@ Pipeline
      - 0
      - tick accepted into the skid buffer
    * - top
-     - 1 to 2
-     - tag, sequence table write, index read, bank mux
+     - 1
+     - tag, sequence table write, index read
    * - top
-     - 3 to 4
-     - broadcast register, one repeater stage in each arm
+     - 2
+     - bank mux register and broadcast register
+   * - top
+     - 3
+     - one repeater stage in each arm
    * - partition
-     - 5 to 8
+     - 4 to 7
      - tick FIFO (bypassed when empty), row address, edge read, rotator
    * - partition
-     - 9 to 10
+     - 8 to 9
      - multiply in two stages
    * - partition
-     - 11
+     - 10
      - crossbar
    * - partition
-     - 12 to 14
+     - 11 to 13
      - sub-bank read, add and saturate, compare and write
    * - partition
-     - 15 to 16
+     - 14 to 15
      - event FIFO (bypassed when empty), output register
    * - top
-     - 17 to 19
-     - repeater stage, landing FIFO, merge and output register
+     - 16 to 18
+     - boundary register, landing FIFO head, merge and output register
 
-The budget is 20 cycles from acceptance to the first event, against the
-required 22. With its FIFOs empty, the partition raises ``event_valid`` 12
-cycles after the cycle in which ``tick_valid`` is high at its port.
+A stage's cycle is the ``clk`` edge at which its register loads, counted
+from the edge at which the tick is accepted. With ``reprice_ready`` at 1 the
+first event is transferred at the edge after cycle 18, which gives the
+latency stated in the interface specification (Throughput and latency). With
+its FIFOs empty, the partition raises ``event_valid`` 12 cycles after the
+cycle in which ``tick_valid`` is high at its port.
 
 The partition's event FIFO has 48 entries in four ways, so four events can
 enter and one leave in each cycle, and its done FIFO has 8. The issue stage
@@ -675,7 +696,7 @@ every tick folded behind it.
      - 64
    * - run queue
      - 3
-     - 8
+     - 18
    * - events of a tick in one partition
      - 0 to 3
      - 0 to 127
