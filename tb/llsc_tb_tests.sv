@@ -1711,6 +1711,74 @@
     end
   endtask
 
+  // One threshold write, address and data together, goes out the given number of clk cycles after ctl_rst_n
+  // falls (negative before), which phase 0 drops at a ctl_clk edge and phase 1 between two. The bench acts
+  // as a master that is reset with the slave, so it withdraws VALID after the third ctl_clk edge of the
+  // reset. Each channel reports the ctl_clk edge that took it: 0 before the fall, n for the nth edge after
+  // it, -1 for none.
+  task automatic write_at_reset_fall(int phase, int start, int partition, logic [31:0] data,
+    output int address_edge, output int data_edge);
+    int low_edges;
+    int edge_number;
+    address_edge = -1;
+    data_edge = -1;
+    low_edges = 0;
+    wait_idle();
+    flush();
+    clk_step();
+    while (ctl_clk != ((phase == 0) ? 1'b1 : 1'b0)) begin
+      clk_step();
+    end
+    axil_bready = 1'b1;
+    for (int step = -4; step <= 8; step++) begin
+      if (step > -4) begin
+        clk_step();
+      end
+
+      // handshakes at a ctl_clk edge
+      if (ctl_clk) begin
+        edge_number = ctl_rst_n ? 0 : low_edges + 1;
+        if (seen.axil_awvalid && seen.axil_awready) begin
+          address_edge = edge_number;
+          axil_awvalid = 1'b0;
+        end
+        if (seen.axil_wvalid && seen.axil_wready) begin
+          data_edge = edge_number;
+          axil_wvalid = 1'b0;
+        end
+        if (seen.axil_bvalid && seen.axil_bready && seen.axil_bresp !== OKAY) begin
+          bench.fail($sformatf("threshold write %0d clk cycles from the control reset: %s", start,
+            response_name(seen.axil_bresp)));
+        end
+        if (!ctl_rst_n) begin
+          low_edges++;
+          if (low_edges >= 3) begin
+            axil_awvalid = 1'b0;
+            axil_wvalid = 1'b0;
+          end
+        end
+      end
+
+      // reset and write
+      if (step == 0) begin
+        ctl_rst_n = 1'b0;
+        axil_abort = 1'b1;
+      end
+      if (step == start) begin
+        axil_awvalid = 1'b1;
+        axil_awaddr = accumulator_address(partition, 82, FIELD_THRESHOLD);
+        axil_wvalid = 1'b1;
+        axil_wdata = data;
+        axil_wstrb = 4'b1111;
+      end
+      if (step == 8) begin
+        ctl_rst_n = 1'b1;
+        axil_abort = 1'b0;
+        axil_idle_outputs();
+      end
+    end
+  endtask
+
   // control reset alone
   task automatic test_control_reset();
     logic [31:0] data;
@@ -1718,6 +1786,9 @@
     bit aborted;
     int unsigned ticks_before;
     longint unsigned released;
+    int first_edge_cases;
+    int second_edge_cases;
+    int number;
     load_reset_tables();
     set_run(1'b1);
 
@@ -1860,6 +1931,55 @@
       if (delay == 120) begin
         bench.fail("write B was still unanswered 120 clk cycles after A was taken");
       end
+    end
+
+    // single write at the reset fall
+    bench.read_expect(CTRL_ADDRESS, 32'h0, OKAY);
+    for (int partition = 0; partition < 4; partition++) begin
+      bench.load_accumulator(partition, 82, 0, 0, 16'h0F0F);
+    end
+    first_edge_cases = 0;
+    second_edge_cases = 0;
+    number = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int start = -4; start <= 6; start++) begin
+        int partition;
+        int address_edge;
+        int data_edge;
+        logic [31:0] held;
+        logic [31:0] written;
+        logic [31:0] after;
+        partition = number % 4;
+        held = bench.expected_field(partition, 82, FIELD_THRESHOLD);
+        written = 32'h4000 + number;
+        write_at_reset_fall(phase, start, partition, written, address_edge, data_edge);
+        wait_idle();
+        read_field(partition, 82, FIELD_THRESHOLD, after);
+        $display("write %0d clk cycles from the control reset, phase %0d: AW edge %0d, W edge %0d, reads %h",
+          start, phase, address_edge, data_edge, after);
+        if (address_edge == 1 || data_edge == 1) begin
+          first_edge_cases++;
+        end
+        if (address_edge == 2 || data_edge == 2) begin
+          second_edge_cases++;
+        end
+        if (address_edge >= 0 && data_edge >= 0) begin
+          if (after !== written) begin
+            bench.fail($sformatf("write taken at ctl_clk edges %0d and %0d of a control reset reads %h, not %h",
+              address_edge, data_edge, after, written));
+          end
+        end else if (after !== held) begin
+          bench.fail($sformatf("write not taken whole at a control reset (AW edge %0d, W edge %0d) left %h, not %h",
+            address_edge, data_edge, after, held));
+        end
+        bench.accumulator_threshold[partition][82] = int'(after);
+        number++;
+      end
+    end
+    $display("writes taken at the reset fall: %0d cases at the first ctl_clk edge, %0d at the second",
+      first_edge_cases, second_edge_cases);
+    if (second_edge_cases == 0) begin
+      bench.fail("no write was taken at the second ctl_clk edge after ctl_rst_n fell");
     end
 
     set_run(1'b1);
