@@ -560,7 +560,11 @@ virus's own power, because a static drop scales with current. It is shared
 as 1.9% for the top (bump to partition pin and top cells) and 0.5% inside a
 partition. The partition's 0.5% holds when the top runs M7 straps of at
 least 0.544 um every 10.8 um for each net over it. The top's M7 gives that
-width every 2.7 um.
+width every 2.7 um, VSS 1.35 um after VDD. The partition's sign-off feeds its
+grid where those straps cross its M6 pins, taken from the top's floorplan
+database as built. The four copies sit at different phases of the M7 pitch,
+so the points come from the copy whose outermost feed point lies farthest
+from the block's edge.
 
 .. list-table::
    :header-rows: 1

@@ -61,6 +61,12 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/floorplan.hash
 	$(TOP_OPENROAD) flow/llsc/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -20 $(TOP_BUILD)/floorplan.log; exit 1)
 
+# The partition's sign-off feed points are where the top's M7 straps, as its floorplan built them, cross
+# the block's M6 pins.
+signoff/llsc_part.sources.toml: $(PART_BUILD)/final.odb $(TOP_BUILD)/floorplan.odb $(PART_BUILD)/sources.hash
+	SOURCES_OUT=$@ TOP_DB=$(TOP_BUILD)/floorplan.odb $(PART_OPENROAD) flow/llsc_part/sources.tcl > $(PART_BUILD)/sources.log 2>&1 \
+	  || (tail -20 $(PART_BUILD)/sources.log; exit 1)
+
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.hash
 	$(TOP_OPENROAD) flow/llsc/place.tcl > $(TOP_BUILD)/place.log 2>&1 || (tail -20 $(TOP_BUILD)/place.log; exit 1)
 

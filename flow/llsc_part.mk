@@ -93,10 +93,6 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb $(PART_BUILD)/gds.hash
 	  --out $(PART_BUILD)/final.tmp.gds > $(PART_BUILD)/gds.log 2>&1 || (tail -20 $(PART_BUILD)/gds.log; exit 1)
 	mv $(PART_BUILD)/final.tmp.gds $@
 
-# sign-off's feed points, as the top's M7 straps reach the block's M6 pins
-signoff/llsc_part.sources.toml: $(PART_BUILD)/final.odb $(PART_BUILD)/sources.hash
-	SOURCES_OUT=$@ $(PART_OPENROAD) flow/llsc_part/sources.tcl > $(PART_BUILD)/sources.log 2>&1 || (tail -20 $(PART_BUILD)/sources.log; exit 1)
-
 part-early: $(PART_BUILD)/place.odb
 	signoff run signoff/llsc_part.toml --early $(PART_BUILD)/place.odb --out $(PART_BUILD)/early
 
