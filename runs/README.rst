@@ -1,8 +1,9 @@
 Runs
 ====
 
-The RTL is frozen at commit d181070. After it, an RTL change needs a reason from a report, a review
-or a failing test, and CI runs coverage at both levels.
+The RTL was frozen at commit d181070 and left the freeze for the four interface faults of commits
+8c0fdf8 and abb73c9, which failing tests showed. Any further RTL change needs a reason from a report,
+a review or a failing test, and CI runs coverage at both levels.
 
 Each row is a run that decided something. Figures that rest on a scratch abstract of the partition or
 on the typical-only SRAM model are estimates.
@@ -371,3 +372,12 @@ on the typical-only SRAM model are estimates.
      - 0
      - 0 beyond stock at both levels, LVS passes at both, 0 router markers
      - 27,142 top and 33,710 partition placed cells, 161,976 in all; hold cells 2,454 top (1,180 on scan inputs)
+   * - `llsc_release_eighth <llsc_release_eighth.rst>`_, eighth clean ``make signoff``, the mended RTL and the partition's feed points from the top's grid
+     - both
+     - both levels from an empty build to GDS and views, both sign-offs with ``--record``, own checks, ``--release`` at both levels
+     - +9.3 (top, port budget), +36.7 (top, between registers), +12.3 (partition), +8.8 (flat, SS)
+     - 0
+     - +3.0 (top, SS), +10.0 (top, FF), +5.7 (partition), +1.7 (flat, SS)
+     - 0
+     - 0 beyond stock at both levels, LVS 7 of 7 at both, 0 router markers
+     - 28,689 top and 33,710 partition placed cells, 163,529 in all; hold cells 2,520 top, 575 partition
