@@ -1312,17 +1312,22 @@
     end
   endtask
 
+  // address and data together, full strobe
+  task automatic present_write(logic [17:0] address, logic [31:0] data);
+    axil_awvalid = 1'b1;
+    axil_awaddr = address;
+    axil_wvalid = 1'b1;
+    axil_wdata = data;
+    axil_wstrb = 4'b1111;
+  endtask
+
   // Address and data go out together. Returns at the ctl_clk edge that took the later of the two.
   task automatic write_until_taken(logic [17:0] address, logic [31:0] data, output bit taken);
     bit address_taken;
     bit data_taken;
     int waited;
     ctl_step();
-    axil_awvalid = 1'b1;
-    axil_awaddr = address;
-    axil_wvalid = 1'b1;
-    axil_wdata = data;
-    axil_wstrb = 4'b1111;
+    present_write(address, data);
     address_taken = 1'b0;
     data_taken = 1'b0;
     waited = 0;
@@ -1620,11 +1625,7 @@
     wait_idle();
     flush();
     ctl_step();
-    axil_awvalid = 1'b1;
-    axil_awaddr = address[0];
-    axil_wvalid = 1'b1;
-    axil_wdata = data[0];
-    axil_wstrb = 4'b1111;
+    present_write(address[0], data[0]);
     axil_bready = 1'b1;
     while (!released) begin
       clk_step();
@@ -1765,11 +1766,7 @@
         axil_abort = 1'b1;
       end
       if (step == start) begin
-        axil_awvalid = 1'b1;
-        axil_awaddr = accumulator_address(partition, 82, FIELD_THRESHOLD);
-        axil_wvalid = 1'b1;
-        axil_wdata = data;
-        axil_wstrb = 4'b1111;
+        present_write(accumulator_address(partition, 82, FIELD_THRESHOLD), data);
       end
       if (step == 8) begin
         ctl_rst_n = 1'b1;
