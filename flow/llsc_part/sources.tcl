@@ -54,8 +54,11 @@ foreach inst [$top getInsts] {
   set flip_x [expr {$orient in {MY R180}}]
   set flip_y [expr {$orient in {MX R180}}]
   dict set copies $name {}
+  set gap 0
   foreach net {VDD VSS} {
     set points {}
+    set first $width
+    set last 0
     foreach strap [dict get $straps $net] {
       lassign $strap x strap_bottom strap_top
       if {$x <= $left || $x >= $right} continue
@@ -65,11 +68,18 @@ foreach inst [$top getInsts] {
         set top_y [expr {$flip_y ? $upper - $y : $bottom + $y}]
         if {$local_x > $row_left && $local_x < $row_right && $top_y >= $strap_bottom && $top_y <= $strap_top} {
           lappend points [format {["M6", %.3f, %.3f]} $local_x $y]
+          set first [expr {min($first, $local_x)}]
+          set last [expr {max($last, $local_x)}]
         }
       }
     }
+    if {[llength $points] == 0} {
+      error "$name: no feed points on $net"
+    }
     dict set copies $name $net [lsort -unique $points]
+    set gap [expr {max($gap, $first, $width - $last)}]
   }
+  dict set copies $name gap $gap
 }
 if {[dict size $copies] == 0} {
   error "no llsc_part instance in $::env(TOP_DB)"
@@ -80,19 +90,7 @@ if {[dict size $copies] == 0} {
 set chosen ""
 set worst_gap -1
 foreach name [lsort [dict keys $copies]] {
-  set gap 0
-  foreach net {VDD VSS} {
-    set xs {}
-    foreach point [dict get $copies $name $net] {
-      regexp {\["M6", ([-0-9.]+), } $point -> x
-      lappend xs $x
-    }
-    if {[llength $xs] == 0} {
-      error "$name: no feed points on $net"
-    }
-    set xs [lsort -real $xs]
-    set gap [expr {max($gap, [lindex $xs 0], $width - [lindex $xs end])}]
-  }
+  set gap [dict get $copies $name gap]
   puts [format "sources: %s %d VDD and %d VSS points, widest edge gap %.3f um" $name \
     [llength [dict get $copies $name VDD]] [llength [dict get $copies $name VSS]] $gap]
   if {$gap > $worst_gap + 1e-6} {
