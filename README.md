@@ -126,8 +126,9 @@ passed in 9 min 48 s on an otherwise idle machine, and from a clean clone of
 commit 8700749 in 10 min 34 s beside a place-and-route run on four cores, from b0b97f6 in 11 min 2 s on an idle machine, from 7b82071 in 10 min 59 s, from 1731483 in 10 min 8 s, from f51ebda
 in 15 min 38 s beside a top ECO trial and a top sign-off run, from ebbdefe in
 10 min 52 s beside two top global-route runs, from 0bdda01 in 11 min 51 s
-beside a top clock-stage trial, and from f70d951 in 8 min 7 s beside the
-top's global route, within the 20 minutes that CI aims at.
+beside a top clock-stage trial, from f70d951 in 8 min 7 s beside the top's
+global route, and from 4a14a8e in 7 min 27 s on an otherwise idle machine,
+within the 20 minutes that CI aims at.
 
 | target | what it does |
 |---|---|
@@ -181,7 +182,7 @@ Python 3 with pytest, and rumur for `make model`.
 | partition input hold at sign-off | +5.7 ps at SS on `scan_in[7]` on the sixth to eighth clean runs (+0.3 ps in release 1.0.1), an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver. The top's worst hold is +3.0 ps at SS, also an input budget path (`scan_in[6]` into the merge's run queue) |
 | clock trim at global route | each trim leaves the partition pins later and the top's roots follow; it converges, but the cause is not found |
 | L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
-| CI time | 9 min 48 s from a clean clone of commit c259533 with an empty HOME on an otherwise idle machine, 10 min 34 s at 8700749 beside a place-and-route run, 11 min 2 s at b0b97f6 on an idle machine, 10 min 59 s at 7b82071 beside the top's release run, 10 min 8 s at 1731483 on an idle machine, 15 min 38 s at f51ebda beside a top ECO trial and a top sign-off run, 10 min 52 s at ebbdefe and 11 min 51 s at 0bdda01, and 8 min 7 s at f70d951 beside the top's global route, within the 20-minute aim |
+| CI time | 9 min 48 s from a clean clone of commit c259533 with an empty HOME on an otherwise idle machine, 10 min 34 s at 8700749 beside a place-and-route run, 11 min 2 s at b0b97f6 on an idle machine, 10 min 59 s at 7b82071 beside the top's release run, 10 min 8 s at 1731483 on an idle machine, 15 min 38 s at f51ebda beside a top ECO trial and a top sign-off run, 10 min 52 s at ebbdefe and 11 min 51 s at 0bdda01, 8 min 7 s at f70d951 beside the top's global route, and 7 min 27 s at 4a14a8e on an idle machine, within the 20-minute aim |
 | mutant survivors | top, on the eighth clean run: four survivors that the ports cannot show (a partition port's BIST busy flag and a partition's BIST busy flag while the index engine runs longer, a sub-bank compare chunk that needs a macro fault, the index engine's start guard) and one control mutant that changes nothing (`if (start_access)` held true in the logic of `run_clear_q`, whose value needs a write that starts), which the proof did not decide; partition: five, listed in earlier records |
 | BIST with all backgrounds on the index pair | 286,720 cycles, not simulated |
 | four-state simulation | Icarus 13 does not compile the RTL's variable part-selects of packed arrays, so the reset check runs on Yosys's elaboration of the RTL and on the top netlist |
