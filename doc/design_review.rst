@@ -367,8 +367,8 @@ build's reports in the same way, and each fixes a case that failed there.
      - serious
      - A last step after the cell ECO swaps threshold voltages against the
        extracted wires, which changes no wire (two swaps on the clean run).
-       Flat timing still reads that feed 32.6 ps short through P3's hold
-       buffers, so it stays listed.
+       Flat timing reads that feed short through P3's hold buffers until
+       the fix of C9.
      - Sign-off ``slack`` at the top (+10.2 ps) and ``make hier-timing``
        on the clean run (``llsc_release``).
    * - C8
@@ -382,7 +382,7 @@ build's reports in the same way, and each fixes a case that failed there.
      - The ECO's repair_design works on placement estimates with the
        extracted wires read again after it, and each load that sizing
        leaves over the limit gets a BUFx6f halfway along its net. Flat
-       timing still reads the feed 14.8 ps short, so it stays listed.
+       timing reads the feed short until the fix of C9.
      - ECO logs, sign-off ``electrical`` and ``slack`` at the top, and
        ``make hier-timing`` on ``llsc_release_third``.
    * - C9
@@ -420,7 +420,9 @@ build's reports in the same way, and each fixes a case that failed there.
        scan inputs on the sixth clean run.
      - minor
      - The ECO repairs shift paths inside a leaf at 9 ps and the rest at
-       15 ps. Not yet in a clean run.
+       15 ps.
      - Trial of the ECO stage on the sixth clean run's routed database:
        1,160 on scan inputs, ``--only timing`` and flat timing pass
-       (``llsc_hold_margin``).
+       (``llsc_hold_margin``). The eighth clean run holds 1,275 hold cells
+       on scan inputs at the top with the grown run queue, so the target
+       of release 1.1 still misses (``llsc_release_eighth``).

@@ -456,9 +456,9 @@ with ``ALL`` = 0. The index pair takes 286,720 and 40,960 cycles.
 A write with ``START`` = 0 only stores ``ALL``, and a refused ``START``
 leaves ``ALL`` unchanged. The response to an accepted ``START`` is given once
 every engine has started. A ``START`` met by a core reset before its
-response is answered OKAY if any engine has started, with ``BIST_STATUS``
-then reading ``ABORTED`` (BIST ran and the tables must be loaded again), and
-otherwise SLVERR, with no table word changed. An accepted ``START`` clears
+response is answered OKAY once the core has taken it, with ``BIST_STATUS``
+then reading ``ABORTED`` (BIST may have run, so the tables must be loaded
+again), and otherwise SLVERR, with no table word changed. An accepted ``START`` clears
 ``DONE``, ``FAIL``, ``ABORTED`` and ``BIST_FAIL``. A core reset clears
 ``DONE``, ``FAIL`` and ``BIST_FAIL``, and sets ``ABORTED`` if BIST was
 running. A control reset clears ``ABORTED``, so a reset of both domains

@@ -12,22 +12,18 @@ core clock.
 
 ![routed top level of the eighth clean run: the four partitions in the two arms of the L under the M9 straps, the index macros and top cells in the hub](runs/llsc_route_eighth.png)
 
-**Status: both levels signed off on the mended RTL (eighth clean run).**
-Four interface faults that tests at the block's ports showed (full-rate
-throughput, a BIST START met by a core reset, a write lost to a control
-reset, and `CORE_RESET_SEEN` after a reset of both domains) are mended in the
-RTL, each with a test in the testbench that failed before the mend, and the
-partition's IR check takes its feed points from the top's M7 grid as built.
-The eighth clean `make signoff` (record `llsc_release_eighth`, commit f70d951,
-2026-12-28) built both levels of that design from an empty build folder in
-one invocation and ran both sign-offs and every own check on that build. It
-gives SIGNOFF PASS at `llsc_part` (28 checks) and at `llsc` (29 checks).
-Every own check passes on that build, flat timing across the levels included
-(+8.8 ps at SS). `signoff run --release` passes at both levels
-on the same build (SIGNOFF PASS, 29 and 30 checks). No release has been cut from this
-build, so release 1.0.1, of the RTL before the mends, is the last release.
-The pending list `signoff/pending` holds one target of the area and power
-work (release 1.1), which is deferred: the top's hold cells on scan inputs.
+**Status: both levels signed off (eighth clean run).** The eighth clean
+`make signoff` (record `llsc_release_eighth`, commit f70d951, 2026-12-28)
+built both levels from an empty build folder in one invocation and ran both
+sign-offs and every own check on that build. It gives SIGNOFF PASS at
+`llsc_part` (28 checks) and at `llsc` (29 checks), and `signoff run
+--release` passes at both (29 and 30 checks). Every own check passes on that
+build, flat timing across the levels included (+8.8 ps at SS). HEAD differs
+from f70d951 in the testbench, the documents and one script whose output on
+that build is unchanged, and was not built again. No release has been cut
+from this build, so release 1.0.1 is the last release. The pending list
+`signoff/pending` holds one target of the deferred area and power work
+(release 1.1), the top's hold cells on scan inputs.
 
 ## Releases
 
@@ -37,21 +33,16 @@ work (release 1.1), which is deferred: the top's hold cells on scan inputs.
 | 1.0.1 | 8d5a4b1 | 2026-12-27 | `llsc_release_fifth` | both levels SIGNOFF PASS, `--release` passes at both; the same partition as 1.0, the top with one tap master |
 
 Each release is built again by `make signoff` at its commit. HEAD differs
-from release 1.0.1 in the top's RTL (the four interface faults), in the
-partition's IR feed points, and in the flow at both levels, which carries the
-area and power work towards release 1.1: scan chains along the clock tree,
-hold repair sized to need, partition views with derated checks, and the top's
-shared clock branch delays. The sixth and seventh clean runs (records
-`llsc_release_sixth` and `llsc_release_seventh`) built that flow on the RTL
-of release 1.0.1, and the eighth built it on the mended RTL. Release 1.1
-waits for the deferred work (Open items).
+from release 1.0.1 in the top's RTL (the merge's run queue, 8c0fdf8, and the
+control interface, abb73c9), in the partition's IR feed points, and in the
+flow at both levels, which carries the area and power work towards release
+1.1: scan chains along the clock tree, hold repair sized to need, partition
+views with derated checks, and the top's shared clock branch delays. Release
+1.1 waits for the deferred work (Open items).
 
-The RTL was frozen at commit d181070. It left the freeze once, for four
-interface faults that tests at the block's ports showed: the merge's run
-queue (commit 8c0fdf8) and the control interface (abb73c9), each with a
-test in the testbench that failed before the mend (6b8ba8f, 4028a0e). The
-partition's RTL is unchanged. Any further RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit abb73c9, and the partition's RTL has not changed
+since commit d181070. Any further RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
@@ -78,7 +69,7 @@ reruns on every commit (coverage and the partition's mutants).
 | top clock-pin slew at TT, port skew | at most 60 ps, 44.45 ps | worst clock slew 32.0 ps; port skew 32.7 ps | sign-off `clocks` |
 | partition clock skew and port skew | as sign-off sets | 31.5 ps, 11.8 ps | sign-off `clocks` |
 | SLVT share | at most 35% | 19.6% of all 163,529 instances | `make vt-share` |
-| static IR drop, partition | 0.5% share | 0.187% VDD, 0.198% VSS, fed at the 2,460 points of each net where the top's M7 straps cross its M6 pins (0.245% and 0.257% in release 1.0.1 with half the points) | sign-off `ir` |
+| static IR drop, partition | 0.5% share | 0.187% VDD, 0.198% VSS, fed at the 2,460 points of each net where the top's M7 straps cross its M6 pins | sign-off `ir` |
 | static IR drop, top | 1.9% share | 1.23% VDD at P1's supply pins, 1.03% VSS at P2's | sign-off `ir` |
 | IR drop summed over the levels | 2.4% at virus power (3% at 1.25 times) | 1.42% VDD, 1.23% VSS | `make hier-ir` |
 | IR at power-virus activity, maps | shares as above | partition 0.257% VDD, 0.200% VSS; top 0.930% VDD at P1's pins, 0.928% VSS in the strip under the notch; every pin annotated, every region within its share, no strap added | `make ir-maps` |
@@ -100,9 +91,7 @@ standard cells at the top, 163,529 in all with the four copies (`make
 vt-share` counts the same). The specification estimated about 116,000
 (25,000 a partition and 16,000 at the top). Hold cells account for much of
 the difference: 575 in the partition and 2,520 at the top, counted by name in
-the final databases. The merge's run queue of 18 runs adds about 340 flops at
-the top (8 chains of 851 to 852 flops against 808 to 809 on the seventh clean
-run).
+the final databases.
 
 ## Building and testing
 
@@ -120,15 +109,9 @@ sign-off run has its own output folder and thread count (`BENCH_THREADS`,
 part that fails prints the tail of its log, and `make test` fails once the
 other parts have finished.
 
-Run one after another, the parts took 24 minutes at commit a9bba63. Side by
-side, `.ci/run` from a clean clone of commit c259533 with an empty HOME
-passed in 9 min 48 s on an otherwise idle machine, and from a clean clone of
-commit 8700749 in 10 min 34 s beside a place-and-route run on four cores, from b0b97f6 in 11 min 2 s on an idle machine, from 7b82071 in 10 min 59 s, from 1731483 in 10 min 8 s, from f51ebda
-in 15 min 38 s beside a top ECO trial and a top sign-off run, from ebbdefe in
-10 min 52 s beside two top global-route runs, from 0bdda01 in 11 min 51 s
-beside a top clock-stage trial, from f70d951 in 8 min 7 s beside the top's
-global route, and from 4a14a8e in 7 min 27 s on an otherwise idle machine,
-within the 20 minutes that CI aims at.
+`.ci/run` from a clean clone of commit 4a14a8e with an empty HOME passed in
+7 min 27 s on an otherwise idle machine, within the 20 minutes that CI aims
+at.
 
 | target | what it does |
 |---|---|
@@ -141,7 +124,7 @@ within the 20 minutes that CI aims at.
 | `make ir-maps`, `ir-maps-fault` | static IR drop of both levels at power-virus activity from the bench's workload trace, with maps in `build/ir/maps`, and each level's cell power at that activity by group (sequential, combinational, clock, leakage) beside the macros at the specification's figures |
 | `make views-check`, `views-check-fault` | reads every hand-off view back (LEF, Liberty with netlist, SPEF and SDC, GDS) |
 | `make vt-share`, `vt-share-fault` | SLVT share over every instance, each partition copy counted |
-| `make wells-check`, `wells-check-fault` | every n-well of the partition's and the top's GDS reaches a tap of any master; run by hand, and no longer part of `make signoff` since sign-off's own wells item passes at the top |
+| `make wells-check`, `wells-check-fault` | every n-well of the partition's and the top's GDS reaches a tap of any master; run by hand, outside `make signoff` |
 | `make floorplan-check`, `floorplan-final` | floorplan and scan targets (utilization, channels, pins, macros, chains) |
 | `make model` | Murphi models of the merge and the sub-bank pipeline (needs rumur; outside CI) |
 
@@ -171,20 +154,18 @@ Python 3 with pytest, and rumur for `make model`.
 
 | item | state |
 |---|---|
-| flat timing | closed: it passes on the fourth to eighth clean runs, +8.8 ps at SS on the eighth. The top's flow times the partitions through their views, which carry derated checks on slew tables since the sixth clean run; view less flat slack lay within 5 ps at all 244 partition inputs compared in `func` at SS and FF on that run (record `llsc_release_sixth`), and the ECO's margin is 4 ps at the partitions' clock pins plus 21 ps on the scan feeds (record `llsc_view_error`). In `shift` that probe compared 52 inputs only |
-| release 1.1, area and power | deferred, since the interface faults came first. The flow at HEAD carries the work (records `llsc_release_sixth`, `llsc_release_seventh`, `llsc_clock_power`). Two targets missed on the sixth and seventh clean runs: the top's hold cells on scan inputs (1,180 on the seventh run, fewer than 1,165 asked) and its cell power at virus activity (14.61 to 14.68 mW against release 1.0's 14.62 mW). The eighth clean run built attempt 3 of both (shared clock branch delays, 78bc25a) on the mended RTL: its top cells take 14.46 mW at virus activity, under release 1.0's 14.62 mW although the merge's run queue grew by about 340 flops, so the power row has left the pending list. Of its 2,520 hold cells at the top, 1,275 lie in chains that end at a scan input, counted by a probe session (78 in the partition by the same count), so the hold-cell target still misses |
-| partition input slew at the top | closed on the eighth clean run: global route keeps its partition input buffers from repair (5b556d1), sign-off's `electrical` check passes at the top, and every partition input lies within its first cells' slew in the partition alone in the flat check. The seventh clean run had failed both at `u_part3/scan_in[5]`; why the ECO's partition-input step did not catch that pin was not found |
-| interface faults | closed at RTL and on the eighth clean run: full-rate throughput (merge run queue of 18 runs, 8c0fdf8), BIST START met by a core reset, a write lost to a control reset, and `CORE_RESET_SEEN` after both resets (abb73c9); each has a test in the testbench that failed before the mend (6b8ba8f, 4028a0e) |
-| partition IR feed points | closed on the eighth clean run: the partition's sign-off sources are where the top's M7 straps, as its floorplan builds them, cross the partition's M6 pins (f70d951), 2,460 points on each net instead of 1,260 with VSS under VDD straps; the partition reads 0.187% VDD and 0.198% VSS against its 0.5% share |
-| clean `make signoff` in one piece | done on the fourth, fifth and eighth clean runs, each in one invocation from an empty build folder (records `llsc_release_fifth`, `llsc_release_eighth`) |
-| own checks under `make signoff` | run two at a time beside the top's sign-off since commit a37584f; the IR sum comes last and read both reports on the fourth clean run |
+| release 1.1, area and power | deferred. The flow at HEAD carries the work (records `llsc_release_sixth`, `llsc_release_seventh`, `llsc_clock_power`, `llsc_release_eighth`). On the eighth clean run the top's cells take 14.46 mW at virus activity, under release 1.0's 14.62 mW. Of its 2,520 hold cells at the top, 1,275 lie in chains that end at a scan input, counted by a probe session (78 in the partition by the same count), against fewer than 1,165 asked, so that target misses (`signoff/pending`) |
+| partition views against flat timing | the top's flow times the partitions through their views, which carry derated checks on slew tables. View less flat slack lay within 5 ps at all 244 partition inputs compared in `func` at SS and FF (record `llsc_release_sixth`), but only 52 inputs were compared in `shift`. The ECO keeps a margin of 4 ps at the partitions' clock pins plus 21 ps on the scan feeds (record `llsc_view_error`) |
+| partition input slew at the top | global route keeps its partition input buffers from repair (5b556d1), and sign-off's `electrical` check and the flat check pass on the eighth clean run. Why the ECO's partition-input step did not catch `u_part3/scan_in[5]` on the seventh clean run is not known |
 | cell ECO's repair_design | works on placement estimates, with the extracted wires read again after it; the routed source stops on the router's guides (RSZ-0074). Nets whose routed wire is much longer or more resistive than the estimate are caught only by the sizing and repeater steps after it. Setup repair at global route still takes buffers off long partition feeds. The ECO's setup repair sizes and swaps threshold voltages only, since its buffer removal stopped the global router (GRT-0703) in a trial; a path that needs a new buffer after the route goes back upstream (record `llsc_view_margin`). The ECO's own slack reports keep its 50 ps margin on partition captures, since the SDC read again does not clear a pin's uncertainty; sign-off and the flat check do not have it |
-| partition input hold at sign-off | +5.7 ps at SS on `scan_in[7]` on the sixth to eighth clean runs (+0.3 ps in release 1.0.1), an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver. The top's worst hold is +3.0 ps at SS, also an input budget path (`scan_in[6]` into the merge's run queue) |
+| input hold at sign-off | the partition's worst hold is +5.7 ps at SS on `scan_in[7]`, an input budget path against a BUFx4 driver; inside the partition hold is +34.6 ps, and flat timing reads the real top driver. The top's worst hold is +3.0 ps at SS, also an input budget path (`scan_in[6]` into the merge's run queue) |
 | clock trim at global route | each trim leaves the partition pins later and the top's roots follow; it converges, but the cause is not found |
+| partition IR feed points | sign-off takes u_part0's points, whose outermost feed lies farthest from the partition's edge; the other three copies' points were not analysed |
 | L-shaped die | works through global route in a trial (`llsc_notch_trial`); the top keeps the rectangle with the notch blocked, and the LEF view cuts its obstructions back to the L |
-| CI time | 9 min 48 s from a clean clone of commit c259533 with an empty HOME on an otherwise idle machine, 10 min 34 s at 8700749 beside a place-and-route run, 11 min 2 s at b0b97f6 on an idle machine, 10 min 59 s at 7b82071 beside the top's release run, 10 min 8 s at 1731483 on an idle machine, 15 min 38 s at f51ebda beside a top ECO trial and a top sign-off run, 10 min 52 s at ebbdefe and 11 min 51 s at 0bdda01, 8 min 7 s at f70d951 beside the top's global route, and 7 min 27 s at 4a14a8e on an idle machine, within the 20-minute aim |
 | mutant survivors | top, on the eighth clean run: four survivors that the ports cannot show (a partition port's BIST busy flag and a partition's BIST busy flag while the index engine runs longer, a sub-bank compare chunk that needs a macro fault, the index engine's start guard) and one control mutant that changes nothing (`if (start_access)` held true in the logic of `run_clear_q`, whose value needs a write that starts), which the proof did not decide; partition: five, listed in earlier records |
+| reset of both domains in the testbench | in the `both_reset` cases where one reset leads by 8 cycles and the control reset lasts 4 cycles, the two resets touch without overlapping, which the interface specification's "low at the same time" does not strictly cover; the design gives `FLAGS` = 1 there too |
 | BIST with all backgrounds on the index pair | 286,720 cycles, not simulated |
+| Murphi models | the merge model is kept at a reduced size (3 runs); `make model` needs rumur, which this machine lacks, so it was not run |
 | four-state simulation | Icarus 13 does not compile the RTL's variable part-selects of packed arrays, so the reset check runs on Yosys's elaboration of the RTL and on the top netlist |
 
 The pending list for sign-off is `signoff/pending`.
