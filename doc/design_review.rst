@@ -423,6 +423,5 @@ build's reports in the same way, and each fixes a case that failed there.
        15 ps.
      - Trial of the ECO stage on the sixth clean run's routed database:
        1,160 on scan inputs, ``--only timing`` and flat timing pass
-       (``llsc_hold_margin``). The eighth clean run holds 1,275 hold cells
-       on scan inputs at the top with the grown run queue, so the target
-       of release 1.1 still misses (``llsc_release_eighth``).
+       (``llsc_hold_margin``). The eighth clean run still misses the target
+       of release 1.1 (``llsc_release_eighth``).

@@ -458,10 +458,10 @@ leaves ``ALL`` unchanged. The response to an accepted ``START`` is given once
 every engine has started. A ``START`` met by a core reset before its
 response is answered OKAY once the core has taken it, with ``BIST_STATUS``
 then reading ``ABORTED`` (BIST may have run, so the tables must be loaded
-again), and otherwise SLVERR, with no table word changed. An accepted ``START`` clears
-``DONE``, ``FAIL``, ``ABORTED`` and ``BIST_FAIL``. A core reset clears
-``DONE``, ``FAIL`` and ``BIST_FAIL``, and sets ``ABORTED`` if BIST was
-running. A control reset clears ``ABORTED``, so a reset of both domains
+again), and otherwise SLVERR, with no table word changed. An accepted
+``START`` clears ``DONE``, ``FAIL``, ``ABORTED`` and ``BIST_FAIL``. A core
+reset clears ``DONE``, ``FAIL`` and ``BIST_FAIL``, and sets ``ABORTED`` if
+BIST was running. A control reset clears ``ABORTED``, so a reset of both domains
 leaves it at 0 (see `Resets`_). When the last engine finishes, ``DONE`` is
 set and ``FAIL`` is the OR of ``BIST_FAIL``. BIST overwrites every table, so
 the tables must be loaded again afterwards. Each March C- run ends with every
