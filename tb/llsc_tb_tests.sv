@@ -1173,6 +1173,12 @@
     bench.read_expect(STATUS_ADDRESS, 32'h1, OKAY);
     check_tables_all_ones(bist_targets);
 
+    // A core reset keeps the tables, so the background stays in every word.
+    pulse_core_reset();
+    wait_core_out_of_reset();
+    bench.read_expect(BIST_STATUS_ADDRESS, 32'h0, OKAY);
+    check_tables_all_ones(bist_targets);
+
     // reload after BIST
     bench.load_index(12'h100, 0, 1, 2, 0, 1);
     for (int partition = 0; partition < 4; partition++) begin
