@@ -109,8 +109,8 @@ sign-off run has its own output folder and thread count (`BENCH_THREADS`,
 part that fails prints the tail of its log, and `make test` fails once the
 other parts have finished.
 
-`.ci/run` from a clean clone of commit 33155b2 with an empty HOME passed in
-8 min 7 s on an otherwise idle machine, within the 20 minutes that CI aims
+`.ci/run` from a clean clone of commit aacdff9 with an empty HOME passed in
+7 min 27 s on an otherwise idle machine, within the 20 minutes that CI aims
 at.
 
 | target | what it does |
