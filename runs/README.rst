@@ -381,3 +381,6 @@ on the typical-only SRAM model are estimates.
      - 0
      - 0 beyond stock at both levels, LVS 7 of 7 at both, 0 router markers
      - 28,689 top and 33,710 partition placed cells, 163,529 in all; hold cells 2,520 top, 575 partition
+
+Bench runs that decided a test are recorded apart from the layout runs:
+`bench_subbank_reset <bench_subbank_reset.rst>`_ (the sub-bank's write stage through a core reset).
